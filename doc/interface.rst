@@ -1,0 +1,376 @@
+=====================
+Erft-HDR interface
+=====================
+
+``erft_hdr`` has a pixel input, a merged-pixel output, an AHB-Lite slave for
+its registers, two clocks with their resets, and the scan ports. Every port is
+a scalar or a packed vector. The arithmetic and the framing rules that the
+ports follow are in the design plan.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 106 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released through a
+       synchronizer
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 66 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - register-bank reset, active low, released synchronously to ``hclk``
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - a pixel is present
+   * - ``in_sof``
+     - in
+     - 1
+     - ``clk``
+     - first pixel of a frame
+   * - ``in_eol``
+     - in
+     - 1
+     - ``clk``
+     - last pixel of a line
+   * - ``in_eof``
+     - in
+     - 1
+     - ``clk``
+     - last pixel of a frame
+   * - ``in_long``
+     - in
+     - 12
+     - ``clk``
+     - long exposure
+   * - ``in_short``
+     - in
+     - 12
+     - ``clk``
+     - short exposure
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - a merged pixel is present
+   * - ``out_sof``
+     - out
+     - 1
+     - ``clk``
+     - first pixel of a frame
+   * - ``out_eol``
+     - out
+     - 1
+     - ``clk``
+     - last pixel of a line
+   * - ``out_eof``
+     - out
+     - 1
+     - ``clk``
+     - last pixel of a frame
+   * - ``out_pixel``
+     - out
+     - 20
+     - ``clk``
+     - merged linear pixel
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - transfer size
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - previous transfer complete
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - transfer done
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test, bypasses the core reset synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 shifts the scan chains
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``hclk``
+     - chain inputs; chains 0 to 13 on ``clk``, 14 and 15 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``hclk``
+     - chain outputs; tied low until the chains are stitched
+
+AHB-Lite ``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not read, so they are not
+ports. Bursts are served as single transfers.
+
+Pixel output
+============
+
+The output carries the same frame and line structure as the input, 52 clocks
+after four input line periods. ``out_valid`` is high for the 1,280 pixels of
+each output line, ``out_sof`` on the first pixel of the frame, ``out_eol`` on
+the last pixel of each line and ``out_eof`` on the last pixel of the frame's
+last line. All output ports come from registers. ``out_sof``, ``out_eol``,
+``out_eof`` and ``out_pixel`` are 0 while ``out_valid`` is 0.
+
+Register map
+============
+
+Registers are 32 bits wide at word addresses. Unlisted bits read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CTRL``
+     - 0 ``ENABLE``
+     - RW
+     - 1
+     - frames are accepted
+   * -
+     -
+     - 1 ``COMMIT``
+     - RW1S
+     - 0
+     - write 1 to send the configuration to the core; reads 1 until the core
+       has staged it
+   * - 0x004
+     - ``STATUS``
+     - 0 ``LINE_ERR``
+     - RW1C
+     - 0
+     - a line error was seen
+   * -
+     -
+     - 1 ``SOF_ERR``
+     - RW1C
+     - 0
+     - a frame start came inside an open frame
+   * -
+     -
+     - 2 ``EOF_ERR``
+     - RW1C
+     - 0
+     - a frame reached ``FRAME_LINES`` without ``in_eof``
+   * -
+     -
+     - 3 ``DROP_ERR``
+     - RW1C
+     - 0
+     - a frame was dropped
+   * -
+     -
+     - 8
+     - RO
+     - 0
+     - reserved in A0 (slope saturation in B0)
+   * - 0x008
+     - ``RATIO``
+     - 7:0
+     - RW
+     - 16
+     - exposure ratio, long over short
+   * - 0x00C
+     - ``SAT``
+     - 11:0 ``SAT_KNEE``
+     - RW
+     - 3584
+     - saturation knee of ``L``
+   * -
+     -
+     - 23:16 ``SAT_SLOPE``
+     - RW
+     - 0x20
+     - saturation slope, four fraction bits
+   * - 0x010
+     - ``MOTION``
+     - 7:0 ``MOTION_THRESH``
+     - RW
+     - 0x0C
+     - motion threshold in noise levels, two fraction bits
+   * -
+     -
+     - 15:8 ``MOTION_GAIN``
+     - RW
+     - 0x20
+     - motion slope, four fraction bits
+   * - 0x014
+     - ``EPS``
+     - 15:0
+     - RW
+     - 0x2000
+     - regularization of the guided filter
+   * - 0x018
+     - ``FRAME_LINES``
+     - 10:0
+     - RW
+     - 960
+     - lines of a frame without ``in_eof``
+   * - 0x01C
+     - ``INFO``
+     - 3:0
+     - RO
+     - ``GUIDE_BITS``
+     - guide width of this build
+   * - 0x040 to 0x07C
+     - ``NOISE0`` to ``NOISE15``
+     - 7:0
+     - RW
+     - see below
+     - noise level at ``L = 256 n``
+
+The noise table resets to 2, 8, 11, 14, 16, 18, 20, 21, 23, 24, 25, 27, 28,
+29, 30 and 31, a sensor with a read noise of 2 and a gain of 4.
+
+The fields of ``RATIO``, ``SAT``, ``MOTION``, ``EPS``, ``FRAME_LINES``,
+``NOISE`` and ``CTRL.ENABLE`` form the configuration. A write changes the
+register at once, but the core uses the configuration only from the next frame
+start after a commit has been staged.
+
+Transfers
+=========
+
+The slave has no wait states. A transfer is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY
+transfers get a zero-wait OKAY response.
+
+* Sizes byte, halfword and word are accepted. A write of a byte or a halfword
+  changes only its byte lanes (little-endian, ``haddr[1:0]`` selects the
+  lanes). A read returns the whole word on ``ahb_hrdata``.
+* The response is ERROR, in two cycles as AHB-Lite requires, for an address
+  outside the map, a size above word, or an address that is not aligned to
+  its size. Such a write changes nothing.
+* A write to a read-only bit is ignored with OKAY.
+* ``ahb_hrdata`` is valid in the data phase of a read and 0 otherwise.
+
+Orders where requests meet
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read in the data phase right after a write to the same register
+     - returns the new value
+   * - A write 1 to a ``STATUS`` bit in the clock in which a new event of
+       that kind arrives
+     - the bit stays set; the event wins
+   * - A commit written while an earlier one is still pending
+     - both are served; the second copies the registers when its transfer
+       starts, so it carries the later writes
+   * - A commit staged in the core against a frame start
+     - a set staged before the frame start is taken applies to that frame,
+       otherwise to the next. Because ``hclk`` and ``clk`` are asynchronous,
+       a commit whose ``COMMIT`` bit clears within about 4 ``clk`` cycles of
+       ``in_sof`` may apply to either frame, and the order is free
+   * - A commit, then ``hresetn`` before ``COMMIT`` reads 0
+     - if the request was already raised, the set is staged and applies at
+       the next frame start; otherwise it is cancelled. In both cases the
+       core keeps a complete set
+   * - An AHB transfer while ``hresetn`` is low
+     - not taken; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
+   * - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
+     - taken normally
+   * - A pixel while ``rst_n`` is low, or in the first ``clk`` cycles after
+       it rises
+     - dropped, as every pixel is until the next accepted ``in_sof``
+   * - An ``in_sof`` in the first cycles after ``rst_n`` rises
+     - the frame is dropped with ``DROP_ERR`` if the core has not yet staged
+       its configuration (about 10 ``hclk`` cycles after both resets are
+       high), otherwise accepted
+   * - A frame start during a flush
+     - the frame is dropped whole with ``DROP_ERR``
+   * - A missing ``in_eof``
+     - the frame ends at line ``FRAME_LINES`` with ``EOF_ERR``, then flushes
+   * - An ``in_sof`` inside an open frame
+     - the open frame ends with its previous line and ``SOF_ERR``, then
+       flushes; the new frame is dropped with ``DROP_ERR``
+   * - Two events of one kind while one is in flight to the register bank
+     - merged into one; the bit is set once
+
+Resets of one domain
+====================
+
+``rst_n`` alone clears the pipeline, the output ports (``out_valid`` low), the
+core's configuration and its pending events. A frame that is running is lost
+without an error. The register bank is untouched, and the core fetches its
+configuration again as described in the design plan. No status bit is set by
+the reset itself.
+
+``hresetn`` alone returns every register to its reset value and clears
+``STATUS``. The core keeps running the frame and the configuration it has.
+An event in flight when ``hresetn`` is asserted may or may not set its bit
+after the reset, because it did happen; a reset never creates an event.

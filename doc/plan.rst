@@ -1,0 +1,572 @@
+==========================
+Erft-HDR design plan
+==========================
+
+Erft-HDR merges the long and the short exposure of a staggered HDR sensor
+into one 20-bit linear pixel. It sits between the stagger buffer and the tone
+mapper. A weight unit decides how much of the long exposure each pixel keeps,
+a guided filter smooths that weight along the edges of a luma guide, and a
+blend unit mixes the two exposures with the smoothed weight.
+
+The block is one flat level, ``erft_hdr``, in IHP SG13G2. It contains about
+31,000 standard cells and ten single-port SRAMs and runs at 106 MHz. Revision
+A0 is taped out first. Revision B0 is a metal-only change of A0 that uses the
+spare cells placed in A0.
+
+This document is the specification. The ports and registers are specified in
+the interface description, and the review findings are kept in the design
+review table.
+
+Rates and latency
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``clk``
+     - 106 MHz (period 9.433 ns)
+   * - Line
+     - 1,280 pixels at one pixel per clock, then at least 16 clocks of
+       blanking (1,296 clocks, 12.23 us)
+   * - Frame
+     - 1 to 2,047 lines, 960 by default; a 1280x960 frame at 60 frames/s
+       gives 1,363 line times a frame
+   * - Throughput
+     - 1280/1296 = 0.988 output pixels per clock inside a frame
+   * - Latency
+     - 52 clocks after four input line periods, for every pixel
+
+The latency is exact. Let ``T(x, y)`` be the clock in which pixel ``x`` of
+line ``y`` is sampled at the input ports. Its merged pixel is presented at the
+output ports in clock ``T(x+4, y+4) + 48``. Columns past 1,279 count on from
+the line's last pixel (``T(1279+k, y) = T(1279, y) + k``), and lines past the
+frame's last are the flush lines described below. With a constant line period
+``P`` the latency is therefore ``4P + 52`` clocks. Four line periods and four
+clocks are inherent, because each of the two 5x5 windows is centred two lines
+and two columns back. The remaining 48 clocks are pipeline stages.
+
+Pixel stream
+============
+
+Each valid clock brings a 12-bit long exposure ``L`` and a 12-bit short
+exposure ``S``, with the markers ``in_sof`` (first pixel of a frame),
+``in_eol`` (last pixel of every line) and ``in_eof`` (last pixel of the frame).
+Neither side has back-pressure.
+
+Lines
+-----
+
+A line starts with the first valid pixel that arrives at least 16 clocks after
+the previous line's last pixel, and it lasts exactly 1,280 clocks. The block
+counts columns itself, so a line always has 1,280 pixels. The following are
+line errors. Each sets status bit ``LINE_ERR`` and changes nothing else.
+
+* ``in_valid`` low inside a line. The missing slot repeats the previous
+  pixel's ``L`` and ``S``.
+* ``in_eol`` on another column than 1,279, or missing on column 1,279. The
+  line still ends at column 1,279.
+* ``in_eof`` on another column than 1,279. It is ignored.
+* ``in_sof`` on another column than 0. It is ignored.
+* A valid pixel in the first 16 clocks after a line's last pixel. It is
+  dropped.
+
+Frames
+------
+
+A frame starts at an ``in_sof`` on the first pixel of a line, if the block is
+idle, enabled and configured. It ends at the first of these events.
+
+* ``in_eof`` on the last pixel of a line. That line is the frame's last.
+* The end of line number ``FRAME_LINES`` (960 by default) without ``in_eof``.
+  ``EOF_ERR`` is set.
+* An ``in_sof`` on the first pixel of a line inside the frame. The previous
+  line is the frame's last, ``SOF_ERR`` is set, and the new frame is dropped
+  with ``DROP_ERR``, because the block is not idle.
+
+Pixels that arrive outside a frame are dropped without an error. A frame
+whose ``in_sof`` arrives while the block is not idle (during the flush) is
+dropped whole and sets ``DROP_ERR``. So is a frame that starts before the
+core holds a configuration (after a core reset, see below). One lost marker
+therefore costs at most one frame.
+
+Flush
+-----
+
+After a frame's last line, frame control runs four flush lines. They move the
+last four rows out of the two windows with the same latency as the others.
+Each flush line lasts 1,280 clocks and starts one line period after the
+previous line's start. The line period is measured on the frame, as the
+clocks from the first pixel of the second-to-last line to the first pixel of
+the last line. A frame of one line uses 1,296. The block is idle again 64
+clocks after the last flush line ends, so the shortest vertical blanking is
+four line periods plus 64 clocks. A 1280x960 frame then needs 964 line
+periods, well within the 1,363 of a 60 frames/s stream.
+
+The flush timer and the line-period counter run on the ungated clock, and the
+timer opens the root clock gate before each flush line. Vertical blanking of
+any length and horizontal blanking above 64 clocks therefore keep the latency.
+
+Arithmetic
+==========
+
+The figures below are exact. The reference model in ``model/`` implements
+them, and the RTL and the testbench must agree with it bit for bit. ``G`` is
+the parameter ``GUIDE_BITS`` (7 to 9, 8 as built). ``floor`` rounds towards
+minus infinity, ``>>`` is an arithmetic shift right (a floor), and
+``clamp(v, lo, hi)`` limits ``v`` to ``[lo, hi]``. Register fields are named
+as in the interface description.
+
+Weight unit
+-----------
+
+The weight ``p`` (0 to 255) is the long exposure's share. It is the smaller of
+a saturation weight and a motion weight.
+
+::
+
+   ws  = 255                                          if L <= SAT_KNEE
+       = 255 - min(255, ((L - SAT_KNEE) * SAT_SLOPE) >> 4)   otherwise
+
+   sp  = min(S * RATIO, 4095)                         short exposure, long scale
+   d   = |L - sp|
+   k   = L >> 8,  f = L & 255
+   n   = NOISE[k] + (((NOISE[k+1] - NOISE[k]) * f) >> 8),  NOISE[16] = NOISE[15]
+   thr = (n * MOTION_THRESH) >> 2
+   e   = max(0, d - thr)
+   wm  = 255 - min(255, (e * MOTION_GAIN) >> 4)
+
+   p   = min(ws, wm)
+
+``SAT_SLOPE`` and ``MOTION_GAIN`` have four fraction bits and
+``MOTION_THRESH`` two. The noise table holds the noise level of ``L`` at
+``L = 0, 256, ..., 3840`` and is interpolated linearly.
+
+Guide
+-----
+
+The guide is a fixed function of the two exposures::
+
+   I = (L + S) >> (13 - G)
+
+It is not stored. It is computed again for each row of the first window and
+for the centre pixel at the blend.
+
+First pass
+----------
+
+For the 5x5 window centred on pixel ``(x, y)`` the first pass forms four box
+sums over the 25 pixels (rows and columns replicated at the edges, see below)::
+
+   SI  = sum I        SP  = sum p
+   SII = sum I*I      SIP = sum I*p
+
+Coefficient unit
+----------------
+
+Variance and covariance are kept as exact integers, scaled by 625::
+
+   var = 25*SII - SI*SI            (never negative)
+   cov = 25*SIP - SI*SP
+   den = var + (EPS << (2G - 12))
+
+``EPS`` is the register field. At ``G = 8`` it adds ``EPS * 16 / 625`` to the
+variance, in squared guide steps.
+
+The slope ``a`` is a signed 6-bit value in steps of ``2^-(G-4)`` weight steps
+a guide step, which is 1/16 at ``G = 8``. Its range is -2.0 to +1.9375 in
+8-bit guide steps whatever ``G`` is::
+
+   t   = floor(2^(G-3) * |cov| / den)          (t = 0 when den = 0)
+   m   = (t + 1) >> 1                           magnitude, rounded half up
+   a   = clamp(sign(cov) * m, -32, 31)
+   clamp_sel = (sign(cov) * m < -32) or (sign(cov) * m > 31)
+
+``clamp_sel`` is the slope-saturation event. It stays a named net in A0,
+because B0 reports it.
+
+The offset ``b`` is a signed 10-bit value in weight steps. It is referred to
+the guide's mid-scale ``M = 2^(G-1)``, so that it stays small at bright edges::
+
+   num = (SP << (G-4)) - a * (SI - 25*M)
+   D   = 25 << (G-4)
+   b   = clamp(floor((2*num + D) / (2*D)), -512, 511)
+
+The divider follows "Energy-efficient VLSI realization of binary64 division
+with redundant number systems" (Naga Sandhya Rani and Bala Krishna), section
+on binary carry-save partial remainders, and "A digit-serial divider for fine
+grain heterogeneous parallel-pipelined processing" (Fiallos-Aguilar and
+Duprat) for the pipelined form.
+The divisor is normalized, the partial remainder stays in carry-save form,
+each quotient digit is chosen from a few leading bits, the quotient is
+converted on the fly, and the final remainder's sign corrects the last digit.
+The recurrence is unrolled over pipeline stages, so the unit accepts one
+division a clock. Only the bits that ``t`` needs are developed, and the clamp
+is decided by comparing ``|cov|`` with ``2*den`` ahead of the recurrence.
+
+Second pass
+-----------
+
+``a`` and ``b`` travel as one 16-bit word a pixel (``a`` in bits 15:10, ``b``
+in bits 9:0). The second pass forms their 5x5 box sums with the same edge
+replication::
+
+   SA = sum a         SB = sum b
+
+Blend unit
+----------
+
+The smoothed weight uses the guide of the centre pixel and refers it to the
+same mid-scale as the offset::
+
+   qn = SA * (I - M) + (SB << (G-4))
+   q  = clamp(floor((2*qn + D) / (2*D)), 0, 255)
+
+The merged pixel is::
+
+   out = (q * L + (256 - q) * S * RATIO + 128) >> 8
+
+It fits 20 bits for every ``RATIO`` up to 255. Where the long exposure is
+saturated ``q`` is 0, and ``out`` is the short exposure on the long scale.
+
+Formats
+-------
+
+The split of the 16-bit word into a 6-bit slope and a 10-bit offset follows
+from the ranges. The offset at mid-scale needs ``|b| <= 255 + 2*128``, so ten
+bits hold it at integer precision. A slope of 1/16 causes at most half a weight
+step of error at ``|I - M| = 8`` before the second pass, and the second pass
+averages it over 25 pixels. The reference model measures the smoothed weight
+against an unquantized guided filter on the test scenes and reports the bound
+(see the model report in the run records).
+
+Edges
+=====
+
+Rows and columns are replicated at the image edges in both passes. The window
+at ``(x, y)`` uses pixel ``(clamp(x+i, 0, 1279), clamp(y+j, 0, H-1))`` for
+``i, j`` in -2 to 2, where ``H`` is the frame's line count. The first pass
+replicates input pixels. The second pass replicates coefficients, never
+computing coefficients for rows or columns outside the image.
+
+Units and pipeline
+==================
+
+Every unit runs on every clock and carries a valid bit and the frame and line
+markers beside the data, so no stage ever stalls. The 48 pipeline stages are
+shared as below. Each unit's depth is a constant in the RTL package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Stages
+   * - Pixel input
+     - port registers, framing checks, idle detection; never gated
+     - 2
+   * - Weight unit
+     - saturation ramp, noise table, motion weight
+     - 5
+   * - First pass
+     - line-buffer read alignment, guide, row selection, products, vertical
+       adder trees, horizontal running sums
+     - 8
+   * - Coefficient unit
+     - variance, covariance, divider, clamp, offset
+     - 18
+   * - Second pass
+     - line buffers, row selection, vertical and horizontal sums
+     - 6
+   * - Blend unit
+     - smoothed weight, merge, output register
+     - 9
+   * - Total
+     -
+     - 48
+
+The running sums close in one clock, because a pixel arrives every clock.
+Each is a register, a carry-save stage that adds the entering column and
+subtracts the leaving one, and a carry-propagate add. The widest sums
+(``SII`` and ``SIP`` at ``G = 8``) need 21 bits, so the add is 22 bits with
+the sign (24 bits at ``G = 9``). At a line start the sum register is loaded
+with five times the first column, and the two columns after the line's last
+are the last column again.
+
+Frame control counts rows and columns, measures the line period, runs the
+flush, computes for each line which stored row each window position takes
+(edge replication), and drives the unit clock-gate enables. It runs on the
+ungated clock.
+
+Memories
+========
+
+All ten memories are the kit's single-port macros, each behind a wrapper. A
+line holds 1,280 pixels and a word holds two, so a line uses 640 words. One
+read and one write every two clocks keep pace with the stream on a single
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Word (two pixels)
+     - Use
+   * - 4, first-pass line buffers
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 2 x (``L`` 12, ``S`` 12, ``p`` 8)
+     - rows ``r-1`` to ``r-4`` of the first window
+   * - 4, second-pass line buffers
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 2 x (``a`` 6, ``b`` 10)
+     - four earlier rows of the second window
+   * - 2, exposure delay
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 2 x (``L`` 12, ``S`` 12), 16 bits masked
+     - one 2,048-word store of three 640-word row slots
+
+The line buffers rotate. Row ``r`` is written into buffer ``r mod 4``, over
+row ``r-4``, after that word has been read. Because the box sums do not depend
+on the order of the rows, each window position selects its buffer (or the new
+row) by a select that frame control computes once a line, which also does the
+edge replication.
+
+The exposure delay is written with the first window's centre row as it is read
+from the line buffers, and read two rows later at a column that lags the write
+by the pipeline's depth. Its three slots never collide. Each stream uses the
+store every other clock. A write that meets a read on the same macro in one
+clock waits one clock in a holding register, and this holds for every blanking
+length, because the distance between the two streams changes at each line
+start. An assertion in the RTL checks that no macro ever sees a read and a
+write in the same clock.
+
+The read path of these macros sets the clock. Their clock-to-output is 7.27 to
+7.44 ns at the slow corner, so with the 5% derate, 0.3 ns of uncertainty and
+the capturing flip-flop's setup about 1.0 ns remains of the period. Every data
+output is therefore captured in a flip-flop at the macro's edge, with no logic
+in between, and the macro clocks may arrive up to 0.4 ns before those
+flip-flops. The BIST pins are tied inactive and ``A_DLY`` is tied to 1, as the
+datasheet asks. ``A_MEN`` is low outside a read or a write.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - ``clk``
+     - 9.433 ns (106 MHz)
+     - 40 ns (25 MHz)
+   * - ``hclk``
+     - ``hclk``
+     - 15.151 ns (66 MHz), asynchronous to ``clk``
+     - 40 ns
+
+Uncertainty is 0.3 ns for setup and 50 ps for hold in both modes. Timing holds
+at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast
+corner. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, in ``func``
+mode both are 0.
+
+Crossings
+---------
+
+The two functional clocks are asynchronous, and only these signals cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Configuration request
+     - ``hclk`` to ``clk``
+     - two-stage synchronizer, level
+   * - Configuration acknowledge
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer, level
+   * - Configuration data
+     - ``hclk`` to ``clk``
+     - held data, qualified by the synchronized request
+   * - Configuration wanted
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer, level
+   * - Event request, one per status bit
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer, level
+   * - Event acknowledge, one per status bit
+     - ``hclk`` to ``clk``
+     - two-stage synchronizer, level
+
+A commit is a four-phase handshake. The register bank copies its registers
+into hand-over registers, which have no reset and change only while both the
+request and the acknowledge are low, and then raises the request. The core
+stages the hand-over data in the clock in which it first sees the request,
+even while idle, and raises the acknowledge. The bank lowers the request when
+it sees the acknowledge, and the core lowers the acknowledge when it sees the
+request low. The core applies the staged set at the next frame start. A commit
+is therefore taken whole or not at all, and a staged set applies even if the
+register bank is reset afterwards.
+
+Each core event (a line error, an early frame start, a missing frame end, a
+dropped frame) sets a pending flag in the ``clk`` domain, which is sent by the
+same kind of four-phase handshake. The register bank sets the sticky status
+bit when it sees the request and raises its acknowledge. Both sides rest at 0,
+so a reset of either domain alone never creates an event. Events of one kind
+that arrive while one is in flight are merged into the next request.
+
+Resets
+------
+
+``rst_n`` resets the core. It is asserted asynchronously and released through
+a two-stage synchronizer in the ``clk`` domain. ``hresetn`` resets the register
+bank and is released synchronously by the AHB fabric, so it is timed against
+``hclk``. A reset of one domain leaves the other running.
+
+* A core reset clears the pipeline, the pending events and the core's
+  configuration. The core then raises "configuration wanted", and the
+  register bank sends its hand-over registers again through the handshake
+  (the defaults if no commit has been made since the bank's own reset). The
+  core accepts no frame until that set is staged. Pixels that arrive while
+  the core is in reset, or before the next accepted ``in_sof``, are dropped.
+* A register-bank reset returns the registers to their defaults, clears the
+  status, and cancels a commit that has not been requested yet. It never
+  changes the core's configuration, and a request already raised completes.
+  The last committed set is then considered lost, so a later core reset
+  without a new commit loads the defaults.
+
+With ``test_mode`` at 1 the core reset comes from ``rst_n`` directly, past its
+synchronizer, so a shifted pattern never resets the core.
+
+Clock gating and power
+======================
+
+A small part of the ``clk`` domain is never gated: the pixel input, the idle
+counter, frame control, the reset synchronizer and the commit handshake. The
+root gate on ``clk`` closes 64 clocks after the last pixel slot, where flush
+lines count as pixel slots, and opens on the next valid input (which the
+ungated pixel input holds) and ahead of each flush line. Unit gates close the
+weight, first-pass, coefficient, second-pass, exposure-delay and blend units
+outside their frame, and the SRAMs get ``A_MEN`` low. The configuration
+registers of the core have their own gates, open only while a set is staged or
+applied. The register bank's clock is gated by its write enable. Every gate is
+an ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on its test enable.
+
+The coefficient and second-pass gate enables are named nets. B0 ANDs each with
+an OR of that unit's stage valid bits and its incoming valid, so that the two
+units also stop in horizontal blanking.
+
+Idle standard-cell power must stay at or below 15% of full-load power, 64
+clocks after the last pixel, measured at the typical corner on the routed
+netlist with activity from the testbench's workload run. The four flush lines
+keep the block busy for about 5,200 clocks after the last input pixel, because
+the latency requirement forces them. The idle window therefore counts from the
+last pixel slot in the block, flush lines included. The workload run marks
+that window, and the flush energy is reported separately.
+
+Test
+====
+
+Every flip-flop is a scan flip-flop. There are 16 chains, 14 on ``clk`` and 2
+on ``hclk``. No chain mixes clocks, chain lengths are within 10% of the mean
+for their clock, and no chain ends on a synchronizer's first stage. Scan
+flip-flops are swapped in after the floorplan and stitched by location after
+global placement. The scan ports stand in the RTL, with ``scan_out`` tied low
+until stitching. ``scan_en`` gets a buffer tree.
+
+Spare cells and B0
+==================
+
+Spare cells take 2% of the standard-cell area in two tiers.
+
+* A small set (NAND2, NOR2, inverter and a tie cell, about 27 um2) in every
+  100 um square that holds logic, about 1% in total.
+* Full groups (NAND2, NOR2, inverter, AND2, OR2, MUX2, XOR2, AOI21 and a scan
+  flip-flop on the nearest clock leaf and scan chain of that region's clock)
+  on a 200 um grid, beside the coefficient and second-pass clock gates and in
+  the register bank, about 1% in total.
+
+The spare flip-flops that B0 needs sit on leaves that always clock. The
+``clk`` spares are on the frame-control leaf and the ``hclk`` spares on the
+ungated leaf of the status synchronizers.
+
+B0 makes two changes with at most 30 spare gates each, by a script on the
+routed A0 database. No instance is added, moved or resized, and an XOR of A0
+and B0 on the active, poly, implant and contact layers must be empty.
+
+#. The coefficient and second-pass clock gates also close in horizontal
+   blanking, once the line's last pixel has left each unit.
+#. A sticky slope-saturation bit is set in the ``clk`` domain when the slope
+   clamps, cleared at frame start, synchronized by two spare ``hclk``
+   flip-flops and read as status bit 8, which A0 reserves and reads as 0.
+
+Floorplan
+=========
+
+The ten SRAMs cover 2.144 mm2 (six of 784.48 x 336.46 um, four of 416.64 x
+336.46 um). About 31,000 cells at about 20 um2 each, plus scan, the clock tree
+and repair, add about 0.75 mm2. Utilization is the area of standard cells and
+macros over the core area. At 54% that needs a core of about 5.35 mm2, so
+2,930 by 1,830 um at 1.6:1. The outline is derived again at RTL freeze from
+the cell area of the first routed layout.
+
+The macros have their pins on one long edge and block Metal1 to Metal4. They
+stand in three rows, in orientation R0 or MX only, so their supply pins on
+Metal4 stay vertical and meet the horizontal Metal5 straps. Every macro faces
+its pins to a logic channel. The data flows from west to east in the north
+channel, south through a gap in the middle row, and east in the south channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (from north)
+     - West part
+     - East part
+   * - North row, R0, pins down
+     - first-pass line buffers 2 and 3
+     - none (coefficient unit, register bank, AHB pins)
+   * - North channel, about 400 um
+     - pixel input, weight unit, first pass
+     - coefficient unit
+   * - Middle row
+     - first-pass line buffers 0 and 1, MX, pins up
+     - second-pass line buffers 0 and 1, R0, pins down
+   * - South channel, about 400 um
+     - exposure-delay control
+     - second pass, blend unit, output pins
+   * - South row, MX, pins up
+     - exposure delay 0 and 1
+     - second-pass line buffers 2 and 3
+
+The middle row leaves a gap of about 60 um at the west edge for the
+exposure-delay write bus and a gap of about 200 um between its two pairs for
+the slope and offset stream. It then needs about 2,760 um, so the rows still
+fit if the cell area comes out at 0.6 mm2 (a core of 2,855 by 1,784 um). The
+clock root and its gate sit in the centre gap. Each macro keeps a halo of at
+least 20 um. The capture flip-flops of a 64-bit macro form a row along its
+pin edge, and partial sums are formed for each facing pair of line buffers
+before the buses meet.
+
+Pins are placed by interface: the pixel input on the west edge, the merged
+output on the east edge, AHB-Lite, clocks and resets on the north edge, and
+the test ports on the south edge.
+
+The power grid uses Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, and Metal5 straps cross each SRAM's Metal4 supply pins.
+Signals use Metal1 to Metal5. Static IR drop must stay within 3% on each of
+VDD and VSS, fed only where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps.
+
+Sizing
+======
+
+``GUIDE_BITS`` sets the width of the guide, the products, the box sums and the
+divider, and moves the cell count most. It is set once from the first
+synthesis, within 7 to 9, to the value that comes nearest 31,000 cells. The
+counts are recorded in ``runs/``.
