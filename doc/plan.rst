@@ -141,7 +141,11 @@ a saturation weight and a motion weight.
 
 ``SAT_SLOPE`` and ``MOTION_GAIN`` have four fraction bits and
 ``MOTION_THRESH`` two. The noise table holds the noise level of ``L`` at
-``L = 0, 256, ..., 3840`` and is interpolated linearly.
+``L = 0, 256, ..., 3840`` and is interpolated linearly. Note that the
+threshold compares ``d`` with the noise of ``L`` alone. At a ratio of 16 the
+noise of ``S * RATIO`` is about twice that, so the default of three noise
+levels lowers ``p`` on about half of the unsaturated pixels of a noisy scene.
+Tune it for the sensor.
 
 Guide
 -----
@@ -202,8 +206,11 @@ The divisor is normalized, the partial remainder stays in carry-save form,
 each quotient digit is chosen from a few leading bits, the quotient is
 converted on the fly, and the final remainder's sign corrects the last digit.
 The recurrence is unrolled over pipeline stages, so the unit accepts one
-division a clock. Only the bits that ``t`` needs are developed, and the clamp
-is decided by comparing ``|cov|`` with ``2*den`` ahead of the recurrence.
+division a clock. Only the bits that ``t`` needs are developed. The clamp
+follows from ``t`` alone: ``clamp_sel`` is 1 when ``t >= 63`` for a positive
+and ``t >= 65`` for a negative covariance, which is
+``2^(G-3) * |cov| >= 63 * den`` or ``>= 65 * den``, so a comparison ahead of
+the recurrence can decide it.
 
 Second pass
 -----------
@@ -227,19 +234,36 @@ The merged pixel is::
 
    out = (q * L + (256 - q) * S * RATIO + 128) >> 8
 
-It fits 20 bits for every ``RATIO`` up to 255. Where the long exposure is
-saturated ``q`` is 0, and ``out`` is the short exposure on the long scale.
+It fits 20 bits for every ``RATIO`` up to 255. Inside a saturated area ``q``
+is 0 and ``out`` is the short exposure on the long scale. Within two pixels of
+a saturation edge the smoothed weight can stay above 0 (up to about 40 on the
+test scenes, as the unquantized filter also gives), so a little of the clipped
+long exposure is mixed in there.
 
 Formats
 -------
 
 The split of the 16-bit word into a 6-bit slope and a 10-bit offset follows
 from the ranges. The offset at mid-scale needs ``|b| <= 255 + 2*128``, so ten
-bits hold it at integer precision. A slope of 1/16 causes at most half a weight
-step of error at ``|I - M| = 8`` before the second pass, and the second pass
-averages it over 25 pixels. The reference model measures the smoothed weight
-against an unquantized guided filter on the test scenes and reports the bound
-(see the model report in the run records).
+bits hold it at integer precision. Because ``b`` is computed from the rounded
+slope, the slope's rounding error scales with the distance of ``I`` from its
+window mean, not from ``M``. The reference model compares the smoothed weight
+with an unquantized guided filter on the test scenes. Away from pixels whose
+second window holds a clamped slope, the error is at most
+``1 + s/32`` weight steps, where ``s`` is the mean over those windows of
+``|I - mean I|`` in 8-bit guide steps. The 1 covers the rounding of ``b`` and
+``q``. On the scenes this bound is at most 6.4 and the largest error seen is
+3.1 steps, with a mean of 0.16 to 0.26. Next to a clamped slope the error
+reaches 9.8 steps at the default ``EPS``. A split of 5 and 11 bits doubles the
+error away from clamps, and one of 7 and 9 bits clamps the offset at bright
+edges, so 6 and 10 bits are kept. The figures are in the model report of the
+run records.
+
+The default ``EPS`` of 0x2000 (about 210 squared guide steps) leaves the
+gradient and noise scenes unclamped with a factor of two in hand. A larger
+value removes the clamps at hard edges but darkens highlights there, by 7.5%
+at 0x4000 against 4.3% at the default. Sharp weight edges clamp at any useful
+``EPS``, so B0's slope-saturation bit is expected in most real frames.
 
 Edges
 =====

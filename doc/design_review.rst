@@ -1,0 +1,165 @@
+====================
+Design review table
+====================
+
+The plan was reviewed twice before the RTL was written, each time by readers
+who had only the requirements and the plan. Each finding below was worked
+through a concrete case. The fix is in the design plan and the interface
+description, and the last column names the run or check that covers it. A
+bench run is named by its plusargs (``test=NAME``).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An 8-bit offset taken at a guide of zero overflows at an ordinary bright
+       edge. Fifteen pixels at guide 180 and weight 255 and ten at guide 240
+       and weight 0, with eps 100, give a slope of -3.81 and an offset of 930.
+     - serious
+     - The offset is referred to the guide's mid-scale and the slope is
+       clamped to -2 to +1.94. Slope and offset share the 16-bit word as 6 and
+       10 bits.
+     - model error report on the test scenes; ``test=slope_clamp``
+   * - DR-2
+     - A commit written in vertical blanking lands a frame late, because the
+       root gate is closed and the commit synchronizer only starts after the
+       next frame's first pixel. The reset synchronizer has the same fault.
+     - serious
+     - Pixel input, idle counter, frame control, reset synchronizer and commit
+       handshake are never gated, and the core stages a commit while idle.
+     - ``test=commit_idle``
+   * - DR-3
+     - With a toggle handshake, a register-bank reset after one commit returns
+       the toggle to 0, which the core takes as a new commit of the defaults.
+     - serious
+     - A four-phase level handshake. A bank reset cancels only a commit that
+       has not been requested and never changes the core's copy.
+     - ``test=hreset``
+   * - DR-4
+     - One lost ``in_eof`` stops the output, because every later frame start
+       meets an open frame and is dropped.
+     - serious
+     - A frame also ends at ``FRAME_LINES`` lines, and an ``in_sof`` inside an
+       open frame ends it with an error and starts its flush.
+     - ``test=framing``
+   * - DR-5
+     - Exposure-delay reads and writes meet on one macro in one clock, at every
+       word for a lag of 0 mod 4 columns and three times a line at 18 clocks
+       of blanking.
+     - serious
+     - Each stream uses the store every other clock, and a write that meets a
+       read waits one clock in a holding register.
+     - ``test=blanking`` (16, 17, 18 and 120 clocks); RTL assertion in the
+       exposure delay
+   * - DR-6
+     - The middle macro row, 2,922 um as first drawn, is wider than the core
+       that 54% gives for a cell area of 0.70 mm2 or less.
+     - serious
+     - Gaps cut to 60 and 200 um (2,760 um), and the outline comes from the
+       routed cell area at RTL freeze.
+     - floorplan check in CI on every placed run
+   * - DR-7
+     - One full spare group in every 100 um square costs 3 to 6% of cell area,
+       against the 2% target.
+     - serious
+     - Two tiers, a small set in every square and full groups on a 200 um
+       grid, at the B0 clock gates and in the register bank.
+     - spare-cell report of the placement stage
+   * - DR-8
+     - With 20 clocks of blanking, rows 956 to 959 leave up to 16 clocks early,
+       because the flush lines ran at 1,296 clocks.
+     - moderate
+     - Flush lines run at the line period measured on the frame.
+     - latency check on every pixel in every run; ``test=blanking``
+   * - DR-9
+     - Throughput over a whole multi-frame run falls to 0.9856 with the
+       shortest frame gap.
+     - moderate
+     - The figure is taken over each frame's own first to last output pixel,
+       at 16 clocks of blanking, as the smallest over frames.
+     - ``test=workload`` (``FIGURE pixels_per_clock``)
+   * - DR-10
+     - A one-clock event crossing to ``hclk`` through a plain synchronizer is
+       missed 38% of the time.
+     - moderate
+     - Each event is held in a pending flag and sent by a level handshake.
+     - ``test=events``
+   * - DR-11
+     - In scan shift a 0 shifted into the reset synchronizer resets the core
+       and clears the ``clk`` chains.
+     - moderate
+     - With ``test_mode`` at 1 the core reset comes from ``rst_n`` directly.
+     - scan shift simulation (not yet built)
+   * - DR-12
+     - The four flush lines keep the block busy for about 5,200 clocks after
+       the last input pixel, so idle power 64 clocks after that pixel is near
+       full load.
+     - moderate
+     - The idle window counts from the last pixel slot, flush lines included.
+     - workload run's window figures; idle-power script (not yet built)
+   * - DR-13
+     - B0's spare flip-flops on the nearest leaf may sit behind a gated branch,
+       so the sticky bit is never synchronized or cleared.
+     - moderate
+     - ``clk`` spares on the frame-control leaf, ``hclk`` spares on the
+       ungated status-synchronizer leaf.
+     - placement stage's spare report; B0 trial (not yet built)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A blend of ``q = a*I + b`` with an offset referred to mid-scale is off
+       by 128 times the slope. At a slope of 1 and a guide of 200 it gives 328
+       for 200.
+     - serious
+     - The blend refers the guide to the same mid-scale,
+       ``q = SA*(I - M) + SB``, and the model is compared with a plain
+       floating-point guided filter.
+     - model error report; ``test=scenes``
+   * - SR-2
+     - With 120 clocks of blanking the root gate closes between lines and in
+       the flush, so the flush never ends and every second frame is lost.
+     - serious
+     - Frame control, its line-period counter and flush timer are never gated,
+       and the flush timer opens the root gate ahead of each flush line.
+     - ``test=blanking`` (120 clocks)
+   * - SR-3
+     - A register-bank reset while the request is being synchronized changes
+       the held data under the core, which stages a mix of committed and
+       default bits.
+     - serious
+     - Hand-over registers have no reset and change only while request and
+       acknowledge are both low, so a requested commit is taken whole.
+     - ``test=hreset``
+   * - SR-4
+     - After a core reset the core reloads the live registers with no
+       handshake, so it can catch a half-written setup or a changing field.
+     - serious
+     - The bank sends the last committed set (or the defaults) again through
+       the handshake, and the core accepts no frame until it is staged.
+     - ``test=resets``
+   * - SR-5
+     - A reset of either domain alone after an odd number of toggled events
+       makes the other side see a false event.
+     - moderate
+     - Events use a level handshake that rests at 0 on both sides.
+     - ``test=resets``
