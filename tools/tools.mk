@@ -1,0 +1,16 @@
+# Tool commands
+
+SYNTH_TOOL   ?= gatesyn
+PNR_TOOL     ?= laypnr
+
+# Synthesis reads its settings from the environment
+SYNTH        = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_COUNTS = $(SYNTH_TOOL) counts
+
+# The router runs one script and exits
+PNR          = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# An SDC that sources the sign-off procedures reads them from here
+SDC_INCLUDE_DIR ?= /opt/signoff
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version
