@@ -1,0 +1,119 @@
+# Erft-HDR physical design flow
+
+include tools/tools.mk
+
+TOP          := erft_hdr
+THREADS      ?= 4
+GUIDE_BITS   ?= 9
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD     ?= openroad
+PYTHON       ?= python3
+
+SYNTH_OUT := build/synth
+FLOW_OUT  := build/flow
+NETLIST   := $(SYNTH_OUT)/$(TOP).v
+
+# RTL and constraints
+RTL_FILES ?= rtl/files.f
+SDC_FUNC  ?= constraints/erft_hdr_func.sdc
+SDC_SHIFT ?= constraints/erft_hdr_shift.sdc
+RTL_LISTED  = $(shell sed -e 's/\#.*//' -e '/^ *\/\//d' -e '/^ *+/d' $(RTL_FILES))
+RTL_SOURCES = $(foreach f,$(RTL_LISTED),$(firstword $(wildcard $(f) $(dir $(RTL_FILES))$(f)) $(f)))
+
+export THREADS GUIDE_BITS PLATFORM_DIR PDK_ROOT RTL_FILES SDC_FUNC SDC_INCLUDE_DIR SYNTH_OUT NETLIST
+export FLOW_BUILD := $(FLOW_OUT)
+
+SYNTH_INPUTS     = $(RTL_FILES) $(RTL_SOURCES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) flow/setup.tcl flow/config.tcl flow/floorplan.tcl \
+                   flow/pdn.tcl flow/scan.tcl tools/tools.mk
+PLACE_INPUTS     = $(FLOW_OUT)/1_floorplan.odb $(SDC_FUNC) flow/setup.tcl flow/config.tcl \
+                   flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl tools/tools.mk
+
+LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+       $(foreach m,1024x64 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+       $(foreach m,1024x64 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+
+.PHONY: all synth floorplan place picture early-def check-floorplan check-floorplan-selftest clean FORCE
+all: place
+
+# Rewrite a stage's stamp only when the checksum of its inputs changes, so
+# that a stage reruns on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of $(@F) changed"; fi
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_OUT)/synth.md5: FORCE
+	$(call stamp,$(SYNTH_INPUTS),GUIDE_BITS=$(GUIDE_BITS))
+
+$(NETLIST): $(SYNTH_OUT)/synth.md5
+	@echo "synth: $(RTL_FILES), GUIDE_BITS=$(GUIDE_BITS)"
+	@start=$$(date +%s); \
+	$(SYNTH) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }; \
+	echo "make: synthesis took $$(( $$(date +%s) - start )) s, log $(SYNTH_OUT)/synth.log"
+	@$(SYNTH_COUNTS) $(addprefix --lib ,$(LIBS)) --top $(TOP) -o $(SYNTH_OUT)/cells.txt $@ > $(SYNTH_OUT)/counts.log 2>&1
+	@awk '$$3 ~ /^(sg13g2_|RM_)/ { all += $$1; if ($$3 ~ /^sg13g2_(buf|tie)/) spare += $$1; if ($$3 ~ /^RM_/) macros += $$1 } \
+	  END { if (all == 0) exit 1; print "synth_cells", all; print "logic_cells", all - spare; print "macros", macros }' \
+	  $(SYNTH_OUT)/cells.txt > $(SYNTH_OUT)/counts.txt || { echo "synth: no cell counts"; exit 1; }
+	@cat $(SYNTH_OUT)/counts.txt
+
+# Floorplan, pins, scan swap and power grid
+floorplan: $(FLOW_OUT)/1_floorplan.odb
+
+$(FLOW_OUT)/floorplan.md5: $(NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),)
+
+$(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/floorplan.md5
+	@echo "floorplan: running the router's floorplan script"
+	@start=$$(date +%s); \
+	$(PNR) flow/floorplan.tcl > $(FLOW_OUT)/1_floorplan.log 2>&1 || { tail -30 $(FLOW_OUT)/1_floorplan.log; exit 1; }; \
+	grep -E '^(floorplan|scan|pdn):' $(FLOW_OUT)/1_floorplan.log; \
+	echo "make: floorplan took $$(( $$(date +%s) - start )) s, log $(FLOW_OUT)/1_floorplan.log"
+
+# Global placement, spares, scan stitch, repair and detailed placement
+place: $(FLOW_OUT)/2_place.odb
+
+$(FLOW_OUT)/place.md5: $(FLOW_OUT)/1_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),)
+
+$(FLOW_OUT)/2_place.odb: $(FLOW_OUT)/place.md5
+	@echo "place: running the router's placement script"
+	@start=$$(date +%s); \
+	$(PNR) flow/place.tcl > $(FLOW_OUT)/2_place.log 2>&1 || { tail -30 $(FLOW_OUT)/2_place.log; exit 1; }; \
+	grep -E '^(place|scan|spares|check):|^(worst slack|tns|Design area)|GRT-(9038|9011)|^Total ' $(FLOW_OUT)/2_place.log; \
+	if grep -E 'STA-(0349|0350|0351|0352|0366|0471|9740)|not found' $(FLOW_OUT)/2_place.log; then \
+	  echo "place: a constraint matches nothing"; rm -f $@; exit 1; fi; \
+	echo "make: placement took $$(( $$(date +%s) - start )) s, log $(FLOW_OUT)/2_place.log"
+
+# The placed DEF for the early sign-off run
+early-def: $(FLOW_OUT)/2_place.odb
+	@echo "early-def: $(FLOW_OUT)/2_place.def"
+
+# Picture of the placed layout
+picture: $(FLOW_OUT)/2_place.png
+
+$(FLOW_OUT)/2_place.png: $(FLOW_OUT)/2_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/2_place.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Floorplan and scan check on the placed DEF
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl $(addprefix --lef ,$(LEFS))
+
+check-floorplan: $(FLOW_OUT)/2_place.odb
+	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/2_place.def
+
+check-floorplan-selftest: $(FLOW_OUT)/2_place.odb
+	$(PYTHON) tests/cases/floorplan_bad/run.py --def $(FLOW_OUT)/2_place.def --out $(FLOW_OUT)/selftest \
+	  -- $(CHECK_FLOORPLAN)
+
+clean:
+	rm -rf $(SYNTH_OUT) $(FLOW_OUT)
+
+FORCE:

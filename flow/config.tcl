@@ -1,0 +1,46 @@
+# Erft-HDR block numbers
+
+# Outline (core in sites and rows of the kit: 0.48 um by 3.78 um)
+set site_width       0.48
+set row_height       3.78
+set core_width       2929.92
+set core_height      1829.52
+set margin_x         15.36
+set margin_y         15.12
+
+# Macro field
+set macro_halo       30
+set pair_gap         10
+set middle_west_gap  60
+set middle_centre_gap 200
+
+# Utilization targets
+set target_util      54
+set max_place_util   60
+
+# Routing layers
+set min_route_layer  Metal1
+set max_route_layer  Metal5
+set max_supply_layer TopMetal1
+
+# Power grid
+set rail_width       0.44
+set m5_macro_width   2.0
+set m5_macro_pitch   20.0
+set tm1_width        6.0
+set tm1_pitch        100.8
+# The chip's TopMetal2 straps feed the TopMetal1 straps only where they cross,
+# so the drop budget assumes this pitch of theirs
+set tm2_pitch        150.0
+
+# Scan
+set clk_chains       14
+set hclk_chains      2
+set chain_band       60
+
+# Spare cells
+set spare_small_pitch 100
+set spare_group_pitch 200
+
+# Placement
+set place_density    0.62

@@ -1,0 +1,69 @@
+# Erft-HDR placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
+source $flow_dir/checks.tcl
+set start [clock seconds]
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+read_db $build_dir/1_floorplan.odb
+load_sdc
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# Spread the cells, with timing
+puts "place: global placement"
+global_placement -timing_driven -density $place_density
+puts "place: global placement done after [elapsed]"
+
+# Add spares, then stitch the chains through them
+place_spares
+scan_stitch
+global_connect
+
+# Drive the wide test inputs from a buffer, so that repair builds their trees
+foreach port {scan_en test_mode} {
+  set net [get_nets -of_objects [get_ports $port]]
+  set loads [llength [get_pins -of_objects $net]]
+  if {$loads > 8} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name ${port}_root -net_name ${port}_tree
+    puts "place: $port drives $loads pins, buffered"
+  }
+}
+
+# Repair slew, capacitance and fan-out
+# Case analysis holds scan_en and test_mode constant, and repair leaves such
+# nets alone unless told, so scan_en would keep all its loads.
+estimate_parasitics -placement
+repair_design -case_ports
+puts "place: repair done after [elapsed]"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: detailed placement done after [elapsed]"
+
+# Report area and timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay max -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout
+report_check_types -max_fanout -violators
+
+# Stop here on a constraint or layout fault
+stage_checks place
+
+write_db $build_dir/2_place.odb
+write_def $build_dir/2_place.def
+write_verilog $build_dir/2_place.v
+
+# Estimate routability on the saved placement
+global_route -verbose -allow_congestion
+puts "place: done after [elapsed]"

@@ -1,0 +1,175 @@
+# Erft-HDR spare cells
+
+set spare_small_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1}
+set spare_group_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1
+  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1}
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_count 0
+
+# Find a flop by name pattern and hand back its clock and reset nets
+proc reference_flop {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst] && [string match $pattern [$inst getName]]} {
+      return [list [[$inst findITerm CLK] getNet] [[$inst findITerm RESET_B] getNet]]
+    }
+  }
+  error "spares: no flip-flop matches $pattern"
+}
+
+proc spare_inst {cell x y} {
+  set block [ord::get_db_block]
+  set name [format "spare_%05d_%s" $::spare_count [string map {sg13g2_ ""} $cell]]
+  incr ::spare_count
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Put a set of cells at a point, inputs tied low, at most eight pins a tie
+proc spare_tie {x y} {
+  set tie [spare_inst sg13g2_tielo $x $y]
+  set net [odb::dbNet_create [ord::get_db_block] "[$tie getName]_lo"]
+  [$tie findITerm L_LO] connect $net
+  $tie setDoNotTouch 1
+  return $net
+}
+
+proc spare_set {cells x y {clock ""}} {
+  set tie_net [spare_tie $x $y]
+  set pins 0
+  foreach cell $cells {
+    set inst [spare_inst $cell $x $y]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$pins == 8} {
+        set tie_net [spare_tie $x $y]
+        set pins 0
+      }
+      $iterm connect $tie_net
+      incr pins
+    }
+    $inst setDoNotTouch 1
+  }
+
+  # The flop stays free of dont_touch, or the tree builder stops at it
+  if {$clock ne ""} {
+    lassign [dict get $::spare_clocks $clock] clock_net reset_net
+    set flop [spare_inst $::spare_flop_cell $x $y]
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm RESET_B] connect $reset_net
+    [$flop findITerm D] connect [spare_tie $x $y]
+    [$flop findITerm SCE] connect [port_net scan_en]
+  }
+}
+
+# Sum cell area and flop domains on a grid over the placed logic
+proc logic_map {pitch} {
+  set map {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set key [list [expr {int($x / $pitch)}] [expr {int($y / $pitch)}]]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {![dict exists $map $key]} {
+      dict set map $key {area 0 sx 0 sy 0 n 0 clk 0 hclk 0}
+    }
+    set entry [dict get $map $key]
+    dict set entry area [expr {[dict get $entry area] + $area}]
+    dict set entry sx [expr {[dict get $entry sx] + $x}]
+    dict set entry sy [expr {[dict get $entry sy] + $y}]
+    dict incr entry n
+    if {[is_scan_flop $inst]} {
+      set source [clock_source [$inst findITerm CLK]]
+      if {$source in {clk hclk}} {
+        dict incr entry $source
+      }
+    }
+    dict set map $key $entry
+  }
+  return $map
+}
+
+proc place_spares {} {
+  set start_area [cell_area]
+  set ::spare_clocks [dict create \
+    clk  [reference_flop *u_frame_ctrl*] \
+    hclk [reference_flop *u_regs*sync_q*]]
+
+  # Tier 1: a small set in every 100 um square that holds logic
+  set small 0
+  set map [logic_map $::spare_small_pitch]
+  dict for {key entry} $map {
+    if {[dict get $entry area] < 0.05 * $::spare_small_pitch ** 2} {
+      continue
+    }
+    set n [dict get $entry n]
+    spare_set $::spare_small_cells [expr {[dict get $entry sx] / $n}] [expr {[dict get $entry sy] / $n}]
+    incr small
+  }
+  puts "spares: $small small sets"
+
+  # Tier 2: full groups on a 200 um grid, each with a flop of the local clock
+  set groups 0
+  set map [logic_map $::spare_group_pitch]
+  dict for {key entry} $map {
+    if {[dict get $entry area] < 0.05 * $::spare_group_pitch ** 2} {
+      continue
+    }
+    set n [dict get $entry n]
+    set clock [expr {[dict get $entry hclk] > [dict get $entry clk] ? "hclk" : "clk"}]
+    spare_set $::spare_group_cells [expr {[dict get $entry sx] / $n}] [expr {[dict get $entry sy] / $n}] $clock
+    incr groups
+  }
+
+  # Tier 2 also beside the coefficient and second-pass clock gates, and in the register bank
+  foreach {pattern clock} {*u_coef*u_icg* clk *u_second_pass*u_icg* clk} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        spare_set $::spare_group_cells [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock
+        incr groups
+      }
+    }
+  }
+  set sx 0
+  set sy 0
+  set n 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *u_regs* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+  }
+  if {$n == 0} {
+    error "spares: no cells under u_regs"
+  }
+  spare_set $::spare_group_cells [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]] hclk
+  incr groups
+  puts "spares: $groups full groups"
+
+  set total [cell_area]
+  set spare [expr {$total - $start_area}]
+  puts [format "spares: %d cells, %.0f um2, %.2f%% of standard-cell area" \
+    $::spare_count $spare [expr {100.0 * $spare / $total}]]
+}
+
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
