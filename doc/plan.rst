@@ -85,16 +85,21 @@ idle, enabled and configured. It ends at the first of these events.
   line is the frame's last, ``SOF_ERR`` is set, and the new frame is dropped
   with ``DROP_ERR``, because the block is not idle.
 
-Pixels that arrive outside a frame are dropped without an error. A frame
-whose ``in_sof`` arrives while the block is not idle (during the flush) is
-dropped whole and sets ``DROP_ERR``. So is a frame that starts before the
+Pixels that arrive outside a frame are dropped without an error, and line
+errors are counted only inside a frame. A frame whose ``in_sof`` arrives while
+the block is not idle (during the flush) is dropped whole and sets
+``DROP_ERR``. While ``ENABLE`` is 0 a frame start is ignored without an error.
+A ``FRAME_LINES`` of 0 counts as 2,048. So is a frame that starts before the
 core holds a configuration (after a core reset, see below). One lost marker
 therefore costs at most one frame.
 
 Flush
 -----
 
-After a frame's last line, frame control runs four flush lines. They move the
+After a frame's last line, frame control runs four flush lines. When an
+``in_sof`` ends the frame, the first flush line starts with that ``in_sof``
+or one line period after the last line's start, whichever comes later, so
+with irregular line timing the last four rows of such a frame may leave late. They move the
 last four rows out of the two windows with the same latency as the others.
 Each flush line lasts 1,280 clocks and starts one line period after the
 previous line's start. The line period is measured on the frame, as the

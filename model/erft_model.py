@@ -12,6 +12,9 @@ RADIUS = 2
 TAPS = 2 * RADIUS + 1
 AREA = TAPS * TAPS
 
+# guide width of the built block
+GUIDE_BITS = 9
+
 NOISE_DEFAULT = (2, 8, 11, 14, 16, 18, 20, 21, 23, 24, 25, 27, 28, 29, 30, 31)
 
 
@@ -132,7 +135,7 @@ def blend(q, long, short, ratio):
     return (q * long + (256 - q) * short * ratio + 128) >> 8
 
 
-def merge_frame(long, short, config=None, guide_bits=8):
+def merge_frame(long, short, config=None, guide_bits=GUIDE_BITS):
     config = config or Config()
     config.check()
     if guide_bits not in (7, 8, 9):
@@ -211,7 +214,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Merge one frame with the Erft-HDR reference model.")
     parser.add_argument("input", help="input hex file, L in bits 23:12 and S in 11:0")
     parser.add_argument("output", help="output hex file of 20-bit merged pixels")
-    parser.add_argument("--guide-bits", type=int, default=8, choices=(7, 8, 9))
+    parser.add_argument("--guide-bits", type=int, default=GUIDE_BITS, choices=(7, 8, 9))
     defaults = Config()
     for field in ("ratio", "sat_knee", "sat_slope", "motion_thresh", "motion_gain", "eps"):
         parser.add_argument("--" + field.replace("_", "-"), type=lambda v: int(v, 0),

@@ -116,7 +116,7 @@ def test_review_example():
         (36866, 1129856, 64, -32, False),
     )
     for eps, den, t, a, clamp in cases:
-        _, trace = em.merge_frame(long, short, em.Config(ratio=1, eps=eps))
+        _, trace = em.merge_frame(long, short, em.Config(ratio=1, eps=eps), guide_bits=8)
         centre = (2, 2)
         got = [int(trace[key][centre]) for key in ("SI", "SP", "SII", "SIP", "var", "cov")]
         check(f"review sums, EPS {eps}", got, [5100, 3825, 1062000, 688500, 540000, -2295000])

@@ -1,4 +1,4 @@
-// Erft-HDR shared definitions
+// Erft-HDR package
 
 package erft_pkg;
 

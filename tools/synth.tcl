@@ -68,7 +68,7 @@ if {[file isdirectory $::env(SDC_INCLUDE_DIR)]} {
 }
 
 puts "synth: mapping"
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 write_netlist $out_dir/$top.v

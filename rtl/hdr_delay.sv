@@ -1,0 +1,30 @@
+// Register delay line
+
+module hdr_delay #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage_q [DEPTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        stage_q[i] <= '0;
+      end
+    end else begin
+      stage_q[0] <= data_in;
+      for (int i = 1; i < DEPTH; i++) begin
+        stage_q[i] <= stage_q[i-1];
+      end
+    end
+  end
+
+  assign data_out = stage_q[DEPTH-1];
+
+endmodule
