@@ -34,7 +34,8 @@ LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
        $(foreach m,1024x64 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 
-.PHONY: all synth floorplan place picture early-def check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place picture early-def check-floorplan check-floorplan-selftest \
+        check-stage-selftest equiv signoff-function signoff-early model-test ci clean FORCE
 all: place
 
 # Rewrite a stage's stamp only when the checksum of its inputs changes, so
@@ -112,6 +113,36 @@ check-floorplan: $(FLOW_OUT)/2_place.odb
 check-floorplan-selftest: $(FLOW_OUT)/2_place.odb
 	$(PYTHON) tests/cases/floorplan_bad/run.py --def $(FLOW_OUT)/2_place.def --out $(FLOW_OUT)/selftest \
 	  -- $(CHECK_FLOORPLAN)
+
+# The placement stage must stop on a constraint that matches nothing
+check-stage-selftest: $(NETLIST)
+	@rm -rf build/selftest_stage && mkdir -p build/selftest_stage
+	@{ cat $(SDC_FUNC); echo 'set_false_path -from [get_ports in_no_such_port]'; } > build/selftest_stage/bad.sdc
+	@if $(MAKE) --no-print-directory FLOW_OUT=build/selftest_stage SDC_FUNC=build/selftest_stage/bad.sdc \
+	    build/selftest_stage/2_place.odb > build/selftest_stage/make.log 2>&1; then \
+	  echo "check-stage-selftest: the bad constraint went through"; exit 1; fi
+	@grep -q "a constraint matches nothing" build/selftest_stage/make.log || \
+	  { tail -5 build/selftest_stage/make.log; echo "check-stage-selftest: failed for another reason"; exit 1; }
+	@echo "check-stage-selftest: the placement stage stopped on the bad constraint"
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(FLOW_OUT)/2_place.odb
+	$(EQUIV) $(FLOW_OUT)/2_place.v place
+
+# Sign-off checks that need only the sources
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(THREADS)
+
+# Constraints and taps on the placed layout
+signoff-early: $(FLOW_OUT)/2_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/2_place.def --out build/signoff/ci-early -j $(THREADS)
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# The test command of the README
+ci: model-test signoff-function place check-floorplan check-floorplan-selftest check-stage-selftest equiv signoff-early
+	@echo "ci: all checks passed"
 
 clean:
 	rm -rf $(SYNTH_OUT) $(FLOW_OUT)

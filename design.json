@@ -87,8 +87,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/erft_hdr_func.sdc",
-      "constraints/erft_hdr_shift.sdc"
+      "constraints/erft_hdr_func.sdc"
     ]
   },
   "goal": {

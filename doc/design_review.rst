@@ -43,7 +43,7 @@ First review
      - serious
      - A four-phase level handshake. A bank reset cancels only a commit that
        has not been requested and never changes the core's copy.
-     - ``test=hreset``
+     - ``test=bank_reset``
    * - DR-4
      - One lost ``in_eof`` stops the output, because every later frame start
        meets an open frame and is dropped.
@@ -149,7 +149,7 @@ Second review
      - serious
      - Hand-over registers have no reset and change only while request and
        acknowledge are both low, so a requested commit is taken whole.
-     - ``test=hreset``
+     - ``test=bank_reset``
    * - SR-4
      - After a core reset the core reloads the live registers with no
        handshake, so it can catch a half-written setup or a changing field.

@@ -26,6 +26,7 @@ module hdr_cfg_core (
   erft_pkg::config_t staged_q;
   erft_pkg::config_t active_q;
 
+  // Synchronize the request
   hdr_sync2 u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -39,6 +40,7 @@ module hdr_cfg_core (
   // Promote the staged set at an accepted frame start
   assign promote = apply & staged_valid_q;
 
+  // Gate the staged and active sets
   hdr_clock_gate u_staged_gate (
     .clk     (clk),
     .enable  (stage),
@@ -60,6 +62,7 @@ module hdr_cfg_core (
     end
   end
 
+  // Load the active set at a frame start
   always_ff @(posedge active_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= '0;
@@ -68,7 +71,7 @@ module hdr_cfg_core (
     end
   end
 
-  // Handshake and validity
+  // Track the handshake and the valid sets
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack_q      <= 1'b0;
@@ -87,8 +90,9 @@ module hdr_cfg_core (
     end
   end
 
-  // Drive the wanted level from its own flip-flop because it crosses to hclk.
-  // It is high exactly while neither a staged nor an active set exists.
+  // Keep the wanted level in its own flip-flop because it crosses to hclk.
+  // Decoding it from the two valid bits could glitch high when a frame start
+  // moves the set from staged to active.
   assign cfg_wanted  = cfg_wanted_q;
   assign cfg_ack     = cfg_ack_q;
   assign active      = active_q;

@@ -13,6 +13,7 @@ module hdr_event_tx (
   logic [3:0] request_q;
   logic [3:0] launch;
 
+  // Synchronize the acknowledges
   hdr_sync2 #(
     .WIDTH (4)
   ) u_ack_sync (

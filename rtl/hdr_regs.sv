@@ -24,7 +24,7 @@ module hdr_regs #(
   output logic [3:0]        event_ack
 );
 
-  // Word index of each register
+  // Register word indices
   localparam logic [4:0] WORD_CTRL        = 5'd0;
   localparam logic [4:0] WORD_STATUS      = 5'd1;
   localparam logic [4:0] WORD_RATIO       = 5'd2;
@@ -264,6 +264,7 @@ module hdr_regs #(
 
   assign cfg_req = cfg_req_q;
 
+  // Gate the hand-over registers
   hdr_clock_gate u_handover_gate (
     .clk     (hclk),
     .enable  (start),

@@ -17,6 +17,46 @@ sdc = ["constraints/erft_hdr_func.sdc"]
 name = "shift"
 sdc = ["constraints/erft_hdr_shift.sdc"]
 
+# ports that the locked limits leave out
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "hclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 7.6]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+
+# every data port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # the kit's SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

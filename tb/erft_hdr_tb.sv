@@ -1548,6 +1548,10 @@ module erft_hdr_tb;
   task automatic run_tiny_frames();
     config_t c;
     bit [3:0] seen;
+    // A one-line frame flushes at 1,296 clocks, whatever the frame before measured.
+    $display("tiny frames: two lines at 120 clocks of blanking, then one line");
+    send_frame(NATURAL, 2, 120);
+    wait_idle();
     for (int h = 1; h <= 4; h++) begin
       $display("tiny frames: %0d line(s)", h);
       send_frame(h % 2 ? NATURAL : RANDOM, h);

@@ -14,3 +14,6 @@ PNR          = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 SDC_INCLUDE_DIR ?= /opt/signoff
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version
+
+# Equivalence of a layout netlist with the RTL
+EQUIV        = tools/equiv.sh
