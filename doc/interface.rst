@@ -324,7 +324,13 @@ Orders where requests meet
    * - Case
      - Outcome
    * - A read in the data phase right after a write to the same register
-     - returns the new value
+     - returns the new value; registers change at the end of a write's data
+       phase
+   * - A transfer in the second cycle of an ERROR response
+     - taken normally
+   * - A commit written while the core is asking for its configuration
+       after a core reset
+     - the commit wins and sends the current registers
    * - A write 1 to a ``STATUS`` bit in the clock in which a new event of
        that kind arrives
      - the bit stays set; the event wins
@@ -337,9 +343,10 @@ Orders where requests meet
        a commit whose ``COMMIT`` bit clears within about 4 ``clk`` cycles of
        ``in_sof`` may apply to either frame, and the order is free
    * - A commit, then ``hresetn`` before ``COMMIT`` reads 0
-     - if the request was already raised, the set is staged and applies at
-       the next frame start; otherwise it is cancelled. In both cases the
-       core keeps a complete set
+     - if the core's synchronizer has already taken the request (about one
+       ``clk`` period after it rose), the set is staged and applies at the
+       next frame start; otherwise it is cancelled. In both cases the core
+       keeps a complete set
    * - An AHB transfer while ``hresetn`` is low
      - not taken; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
    * - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
@@ -363,6 +370,10 @@ Orders where requests meet
 
 Resets of one domain
 ====================
+
+Each reset must stay low for at least three ``hclk`` cycles, so that the
+synchronizers of the handshakes settle. A shorter pulse never creates an
+event or a torn configuration, but it may lose an event or a commit.
 
 ``rst_n`` alone clears the pipeline, the output ports (``out_valid`` low), the
 core's configuration and its pending events. A frame that is running is lost

@@ -1,5 +1,5 @@
 # Erft-HDR revision A0
-include = "signoff/erft_hdr.limits.toml"
+include = ["signoff/erft_hdr.limits.toml", "signoff/erft_hdr_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -63,6 +63,12 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# bus bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite widths: no register has bits 31 to 24, and a zero-wait slave serves SEQ and NONSEQ alike"
 
 # scan chains exist only in the layout
 [[inserted]]
