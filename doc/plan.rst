@@ -590,7 +590,11 @@ The power grid uses Metal1 rails, horizontal Metal5 straps and vertical
 TopMetal1 straps, and Metal5 straps cross each SRAM's Metal4 supply pins.
 Signals use Metal1 to Metal5. Static IR drop must stay within 3% on each of
 VDD and VSS, fed only where the chip's TopMetal2 straps cross the block's
-TopMetal1 straps.
+TopMetal1 straps. The chip's TopMetal2 straps run east to west at a pitch of
+150 um for each net, with VSS half a pitch above VDD, and the block's
+TopMetal1 straps are 6 um wide at a pitch of 100.8 um for each pair. That
+gives about 380 feed points on VDD and 350 on VSS. The block is flat, so the
+whole 3% is its own and there is no hierarchy to time flat.
 
 Sizing
 ======
