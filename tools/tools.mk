@@ -17,3 +17,10 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version
 
 # Equivalence of a layout netlist with the RTL
 EQUIV        = tools/equiv.sh
+
+# Four-state reset check of the RTL
+XCHECK       = tools/xcheck.sh
+
+# Clock tree builder options that only this router has: the skew bound keeps
+# the SRAM clocks from arriving far ahead of their capture registers
+CTS_OPTIONS ?= -max_skew 0.4
