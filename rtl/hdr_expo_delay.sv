@@ -183,8 +183,10 @@ module hdr_expo_delay (
 
     // Check that a macro never sees a read and a write together
     always_ff @(posedge clk) begin
-      assert (!(store_read[m] && store_write[m]))
-        else $error("exposure store %0d: read and write in one clock", m);
+      if (rst_n) begin
+        assert (!(store_read[m] && store_write[m]))
+          else $error("exposure store %0d: read and write in one clock", m);
+      end
     end
 
     // Capture the used bits of the macro output directly
@@ -195,8 +197,10 @@ module hdr_expo_delay (
 
   // A write request may never meet a pending one
   always_ff @(posedge clk) begin
-    assert (!(hold_valid_q && centre_write))
-      else $error("exposure store: write request while one is held");
+    if (rst_n) begin
+      assert (!(hold_valid_q && centre_write))
+        else $error("exposure store: write request while one is held");
+    end
   end
 
   // Align the word to its two columns

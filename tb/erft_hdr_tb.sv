@@ -452,7 +452,8 @@ module erft_hdr_tb;
   task automatic score_output();
     FrameRecord f;
     if (rst_n !== 1'b1) begin
-      if (out_valid !== 1'b0) fail("out_valid is not 0 during the core reset");
+      // From a random power-up state the reset acts at the first edge it meets.
+      if (reset_clocks >= 2 && out_valid !== 1'b0) fail("out_valid is not 0 during the core reset");
       return;
     end
     if (out_valid === 1'b1) begin
@@ -552,8 +553,11 @@ module erft_hdr_tb;
     done_frames.push_back(f);
   endtask
 
+  int reset_clocks = 0;
+
   always @(posedge clk) begin
     cycle++;
+    reset_clocks = (rst_n === 1'b1) ? 0 : reset_clocks + 1;
     edge_time = $realtime;
     if (cycle == 1) first_edge_time = $realtime;
     if (rst_n === 1'b0) checking = 1;
