@@ -131,7 +131,7 @@ equiv: $(FLOW_OUT)/2_place.odb
 
 # Sign-off checks that need only the sources
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 
 # Constraints and taps on the placed layout
 signoff-early: $(FLOW_OUT)/2_place.odb
@@ -144,7 +144,146 @@ model-test:
 ci: model-test signoff-function place check-floorplan check-floorplan-selftest check-stage-selftest equiv signoff-early
 	@echo "ci: all checks passed"
 
+# Stages after placement
+.PHONY: cts route eco finish gds signoff power-sources
+
+STAGE_SETUP  = $(SDC_FUNC) flow/corners.tcl flow/config.tcl flow/checks.tcl tools/tools.mk
+CTS_INPUTS   = $(FLOW_OUT)/2_place.odb $(STAGE_SETUP) flow/clock.tcl flow/spares.tcl flow/scan.tcl
+ROUTE_INPUTS = $(FLOW_OUT)/3_cts.odb $(STAGE_SETUP) flow/route.tcl
+ECO_INPUTS   = $(FLOW_OUT)/4_route.odb $(STAGE_SETUP) flow/eco.tcl flow/spares.tcl flow/scan.tcl
+FINISH_INPUTS = $(FLOW_OUT)/5_eco.odb $(STAGE_SETUP) flow/finish.tcl
+PYTHON_EXE  ?= python3
+export CTS_OPTIONS
+
+# Run a router stage script, show its progress lines and time it
+# A failed stage loses its database, since some checks come after it is written.
+define run_stage
+	@echo "$(1): running the router's $(2) script"
+	@start=$$(date +%s); \
+	$(PNR) flow/$(2).tcl > $(FLOW_OUT)/$(3).log 2>&1 || { tail -30 $(FLOW_OUT)/$(3).log; rm -f $@; exit 1; }; \
+	grep -E '^($(1)|check):' $(FLOW_OUT)/$(3).log; \
+	echo "make: $(1) took $$(( $$(date +%s) - start )) s, log $(FLOW_OUT)/$(3).log"
+endef
+
+# Clock tree, repair and legalization
+cts: $(FLOW_OUT)/3_cts.odb
+
+$(FLOW_OUT)/cts.md5: $(FLOW_OUT)/2_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),CTS_OPTIONS=$(CTS_OPTIONS))
+
+$(FLOW_OUT)/3_cts.odb: $(FLOW_OUT)/cts.md5
+	$(call run_stage,cts,clock,3_cts)
+
+# Global route, antenna and timing repair, detailed route
+route: $(FLOW_OUT)/4_route.odb
+
+$(FLOW_OUT)/route.md5: $(FLOW_OUT)/3_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),)
+
+$(FLOW_OUT)/4_route.odb: $(FLOW_OUT)/route.md5
+	$(call run_stage,route,route,4_route)
+
+# Last timing repair on the routed wires
+eco: $(FLOW_OUT)/5_eco.odb
+
+$(FLOW_OUT)/eco.md5: $(FLOW_OUT)/4_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),)
+
+$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.md5
+	$(call run_stage,eco,eco,5_eco)
+
+# Fill, extracted timing and the final views
+finish: $(FLOW_OUT)/6_final.gds
+gds: finish
+
+$(FLOW_OUT)/finish.md5: $(FLOW_OUT)/5_eco.odb FORCE
+	$(call stamp,$(FINISH_INPUTS),)
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.md5
+	$(call run_stage,finish,finish,6_final)
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds_merge.py
+	@echo "gds: merging the cells' layouts into $@"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_OUT)/6_final.def --out $@ \
+	  $(addprefix --lef ,$(LEFS)) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  $(foreach m,1024x64 1024x32,--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(m)_c2_bm_bist.gds) \
+	  --map $(PLATFORM_DIR)/sg13g2.map > $(FLOW_OUT)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/6_final_gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds:' $(FLOW_OUT)/6_final_gds.log
+
+# Whole sign-off on an up-to-date build; it reads the files under build/flow
+signoff:
+	@test "$(FLOW_OUT)" = build/flow || { echo "signoff: reads build/flow, not $(FLOW_OUT)"; exit 1; }
+	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) finish
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Feed points of the IR check from the final layout's TopMetal1 straps
+power-sources: $(FLOW_OUT)/6_final.odb
+	$(PYTHON) scripts/power_sources.py $(FLOW_OUT)/6_final.def --pitch 150 --core-y 15.12 -o signoff/$(TOP)_sources.toml
+
 clean:
 	rm -rf $(SYNTH_OUT) $(FLOW_OUT)
 
 FORCE:
+
+# Own checks of what sign-off does not measure
+# They read the layout files that exist and never run a flow stage.
+.PHONY: own-checks own-selftests scan-shift-sim scan-shift-sim-selftest reset-xcheck reset-xcheck-selftest \
+        spare-check spare-check-selftest outline-check outline-check-selftest \
+        clock-check clock-check-selftest idle-power idle-power-selftest
+
+OWN_NETLIST   ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.v) $(FLOW_OUT)/2_place.v)
+OWN_DEF       ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.def) $(FLOW_OUT)/2_place.def)
+CLOCK_LAYOUT  ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.def $(FLOW_OUT)/3_cts.odb) $(FLOW_OUT)/2_place.odb)
+CLOCK_SPEF    ?=
+POWER_SPEF    ?=
+SPARE_CHECK   = $(PYTHON) scripts/spare_check.py $(addprefix --lef ,$(LEFS))
+OUTLINE_CHECK = $(PYTHON) scripts/outline_check.py $(addprefix --lef ,$(LEFS))
+CLOCK_CHECK   = $(PNR) scripts/clock_check.tcl
+export CLOCK_SPEF POWER_SPEF
+
+own-checks: scan-shift-sim reset-xcheck spare-check outline-check clock-check idle-power
+	@echo "own-checks: all passed"
+
+own-selftests: scan-shift-sim-selftest reset-xcheck-selftest spare-check-selftest outline-check-selftest \
+               clock-check-selftest idle-power-selftest
+	@echo "own-selftests: all passed"
+
+scan-shift-sim:
+	scripts/scan_shift_sim.sh $(OWN_NETLIST)
+
+scan-shift-sim-selftest:
+	tests/cases/scan_bad/run.sh $(OWN_NETLIST)
+
+reset-xcheck:
+	$(XCHECK) $(RTL_FILES) build/own/xcheck
+
+reset-xcheck-selftest:
+	tests/cases/xcheck_bad/run.sh $(XCHECK)
+
+spare-check:
+	$(SPARE_CHECK) --def $(OWN_DEF)
+
+spare-check-selftest:
+	tests/cases/spare_bad/run.sh $(SPARE_CHECK)
+
+outline-check:
+	$(OUTLINE_CHECK) --def $(OWN_DEF)
+
+outline-check-selftest:
+	tests/cases/outline_bad/run.sh $(OUTLINE_CHECK)
+
+clock-check:
+	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(CLOCK_CHECK)
+
+clock-check-selftest:
+	tests/cases/clock_bad/run.sh $(CLOCK_CHECK)
+
+idle-power:
+	scripts/idle_power.sh $(OWN_NETLIST) $(OWN_DEF)
+
+idle-power-selftest:
+	tests/cases/power_bad/run.sh $(OWN_NETLIST) $(OWN_DEF)

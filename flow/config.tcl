@@ -44,3 +44,23 @@ set spare_group_pitch 200
 
 # Placement
 set place_density    0.62
+
+# Clock tree (insertion and skew over every register and SRAM clock pin at the slow corner)
+set cts_cluster_size 8
+set clock_max_insertion 3.0
+set clock_max_skew   0.6
+
+# Timing repair
+set cts_setup_margin 0.1
+set hold_margin      0.1
+set route_setup_margin 0.05
+# The sign-off timer reads hold into the SRAMs about 0.02 ns below the flow's
+# extraction, so the ECO repairs hold once any end is under this.
+set eco_hold_margin  0.08
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin   10
+
+# Finishing
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

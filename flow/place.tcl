@@ -40,6 +40,9 @@ estimate_parasitics -placement
 repair_design -case_ports
 puts "place: repair done after [elapsed]"
 
+# Cover the squares that repair filled with buffers
+cover_squares placement
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -18,7 +18,13 @@ proc reference_flop {pattern} {
 
 proc spare_inst {cell x y} {
   set block [ord::get_db_block]
+
+  # Number on past the spares of earlier stages
   set name [format "spare_%05d_%s" $::spare_count [string map {sg13g2_ ""} $cell]]
+  while {[$block findInst $name] ne "NULL"} {
+    incr ::spare_count
+    set name [format "spare_%05d_%s" $::spare_count [string map {sg13g2_ ""} $cell]]
+  }
   incr ::spare_count
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -73,9 +79,7 @@ proc logic_map {pitch} {
     if {[$master isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
+    lassign [cell_centre $inst] x y
     set key [list [expr {int($x / $pitch)}] [expr {int($y / $pitch)}]]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {![dict exists $map $key]} {
@@ -87,7 +91,10 @@ proc logic_map {pitch} {
     dict set entry sy [expr {[dict get $entry sy] + $y}]
     dict incr entry n
     if {[is_scan_flop $inst]} {
-      set source [clock_source [$inst findITerm CLK]]
+      # A built tree can end a trace on a net with no driver
+      if {[catch {clock_source [$inst findITerm CLK]} source]} {
+        set source ""
+      }
       if {$source in {clk hclk}} {
         dict incr entry $source
       }
@@ -104,23 +111,13 @@ proc place_spares {} {
     hclk [reference_flop *u_regs*sync_q*]]
 
   # Tier 1: a small set in every 100 um square that holds logic
-  set small 0
-  set map [logic_map $::spare_small_pitch]
-  dict for {key entry} $map {
-    if {[dict get $entry area] < 0.05 * $::spare_small_pitch ** 2} {
-      continue
-    }
-    set n [dict get $entry n]
-    spare_set $::spare_small_cells [expr {[dict get $entry sx] / $n}] [expr {[dict get $entry sy] / $n}]
-    incr small
-  }
-  puts "spares: $small small sets"
+  puts "spares: [fill_small_sets] small sets"
 
   # Tier 2: full groups on a 200 um grid, each with a flop of the local clock
   set groups 0
   set map [logic_map $::spare_group_pitch]
   dict for {key entry} $map {
-    if {[dict get $entry area] < 0.05 * $::spare_group_pitch ** 2} {
+    if {[dict get $entry area] < 0.10 * $::spare_group_pitch ** 2} {
       continue
     }
     set n [dict get $entry n]
@@ -157,10 +154,102 @@ proc place_spares {} {
   incr groups
   puts "spares: $groups full groups"
 
+  # B0's flops beside the logic whose clock leaf they must share
+  b0_flops clk  *u_frame_ctrl*row_q* 2
+  b0_flops hclk *u_regs*u_event_sync*sync_q* 2
+
   set total [cell_area]
   set spare [expr {$total - $start_area}]
   puts [format "spares: %d cells, %.0f um2, %.2f%% of standard-cell area" \
     $::spare_count $spare [expr {100.0 * $spare / $total}]]
+}
+
+# Put spare flops beside a reference flop, on its clock, reset and chain
+proc b0_flops {clock pattern count} {
+  set block [ord::get_db_block]
+  set reference ""
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [string match $pattern [$inst getName]]} {
+      set reference $inst
+      break
+    }
+  }
+  if {$reference eq ""} {
+    error "spares: no flip-flop matches $pattern"
+  }
+  lassign [$reference getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_flop_cell] spare_b0_${clock}_$index]
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    [$flop findITerm CLK] connect [[$reference findITerm CLK] getNet]
+    [$flop findITerm RESET_B] connect [[$reference findITerm RESET_B] getNet]
+    [$flop findITerm D] connect [spare_tie [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    [$flop findITerm SCE] connect [port_net scan_en]
+  }
+  puts "spares: $count $clock flops beside [$reference getName]"
+}
+
+# Move B0's flops onto the clock leaf of their reference flop once a tree exists
+proc b0_flops_to_leaf {clock pattern} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [string match $pattern [$inst getName]]} {
+      set leaf [[$inst findITerm CLK] getNet]
+      foreach flop [$block getInsts] {
+        if {[string match spare_b0_${clock}_* [$flop getName]]} {
+          set pin [$flop findITerm CLK]
+          $pin disconnect
+          $pin connect $leaf
+        }
+      }
+      puts "spares: $clock flops of B0 on [$leaf getName]"
+      return
+    }
+  }
+  error "spares: no flip-flop matches $pattern"
+}
+
+# Centre of a cell in microns; squares are counted by the centres
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Add a small set to each 100 um square with logic and no whole set yet
+proc fill_small_sets {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_(nand2_1|nor2_1|inv_1|tielo)$} [$inst getName] -> kind]} {
+      lassign [cell_centre $inst] x y
+      set key [list [expr {int($x / $::spare_small_pitch)}] [expr {int($y / $::spare_small_pitch)}]]
+      dict set found $key $kind 1
+    }
+  }
+  set added 0
+  dict for {key entry} [logic_map $::spare_small_pitch] {
+    if {[dict exists $found $key] && [dict size [dict get $found $key]] == 4} {
+      continue
+    }
+    set n [dict get $entry n]
+    spare_set $::spare_small_cells [expr {[dict get $entry sx] / $n}] [expr {[dict get $entry sy] / $n}]
+    incr added
+  }
+  return $added
+}
+
+# Fill the squares and legalize until legalizing leaves none without a set
+proc cover_squares {stage} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set added [fill_small_sets]
+    puts "spares: $added small sets added in $stage, round $round"
+    global_connect
+    detailed_placement
+    if {$added == 0} {
+      return
+    }
+  }
 }
 
 proc cell_area {} {

@@ -70,6 +70,31 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite widths: no register has bits 31 to 24, and a zero-wait slave serves SEQ and NONSEQ alike"
 
+# read-data bits that no register drives
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register has bits 31 to 24, so they read 0 as the interface description states"
+
+# crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.cfg_ack_q", "u_cfg_core.cfg_wanted_q", "u_event_tx.request_q", "u_regs.cfg_req_q", "u_regs.event_ack_q"]
+reason = "four-phase level handshakes of the configuration and of the core events, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_data"]
+to = ["u_cfg_core.staged_q"]
+reason = "hand-over registers, stable while the request is high; staged only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+
 # scan chains exist only in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -79,6 +104,6 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 # activity for power: full load inside the workload's frames
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"

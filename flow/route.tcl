@@ -1,0 +1,83 @@
+# Erft-HDR routing
+
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/checks.tcl
+set start [clock seconds]
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+read_db $build_dir/3_cts.odb
+set clock_tree_built 1
+load_sdc
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# Reserve capacity by layer
+# Metal2 carries most pin access, and crowding it slows detailed routing far
+# more than the extra length on Metal3 to Metal5 costs.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route globally
+puts "route: global routing"
+global_route -congestion_report_file $build_dir/4_route_congestion.rpt -verbose
+puts "route: global routing done after [elapsed]"
+estimate_parasitics -global_routing
+report_corners route
+
+# Repair timing on the global routes
+puts "route: repairing timing on the global routes"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners route
+puts "route: repair done after [elapsed]"
+
+# Repair antennas on the global routes
+puts "route: repairing antennas"
+set diodes [repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin]
+puts "route: $diodes antenna diodes"
+global_connect
+check_antennas
+puts "route: antenna repair done after [elapsed]"
+
+# Judge the global routes before the long step
+report_design_area
+estimate_parasitics -global_routing
+report_corners route
+report_clock_groups route slow
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_checks -path_delay max -scenes slow -path_group clk -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout
+write_db $build_dir/4_groute.odb
+
+# Route in detail, then count the markers
+puts "route: detailed routing"
+detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
+set markers [drc_markers $build_dir/4_route_drc.rpt]
+set antennas [check_antennas]
+puts "route: detailed routing done after [elapsed], $markers violations, $antennas antenna violations"
+if {$markers > 0 || $antennas > 0} {
+  write_db $build_dir/4_route_failed.odb
+  puts "route: FAIL, database kept as 4_route_failed.odb"
+  exit 1
+}
+check_stage route
+
+write_db $build_dir/4_route.odb
+write_def $build_dir/4_route.def
+
+# Time the routed wires at both corners
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/4_route.spef
+read_spef $build_dir/4_route.spef
+report_corners route
+report_clock_groups route slow
+report_checks -path_delay max -scenes slow -path_group clk -fields {fanout cap slew}
+puts "route: done after [elapsed]"
