@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Erft-HDR outline check"""
+import argparse
+import sys
+
+from layout_reader import Def, Lef
+
+TARGET_UTILIZATION = 54.0
+MAX_UTILIZATION = 60.0
+TARGET_ASPECT = 1.6
+ASPECT_RANGE = (1.5, 1.7)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    print(f"outline_check: reading {args.def_file}")
+    lef = Lef(args.lef)
+    layout = Def(args.def_file)
+    missing = {master for master, *_ in layout.components.values() if master not in lef.masters}
+    if missing:
+        print(f"outline_check: no LEF for {', '.join(sorted(missing))}")
+        print("outline_check: FAIL")
+        return 1
+
+    # Sum cells and macros; fill and decap do not count
+    cells = macros = spacers = 0.0
+    count = 0
+    for master, *_ in layout.components.values():
+        area = lef.area(master)
+        if lef.is_block(master):
+            macros += area
+        elif "SPACER" in lef.masters[master]["class"]:
+            spacers += area
+        else:
+            cells += area
+            count += 1
+
+    x1, y1, x2, y2 = layout.core(lef)
+    width, height = x2 - x1, y2 - y1
+    core = width * height
+    utilization = 100.0 * (cells + macros) / core
+    aspect = width / height
+
+    print(f"outline_check: core {width:.2f} x {height:.2f} um = {core:,.0f} um2 (die {layout.die[2]:.2f} x {layout.die[3]:.2f} um)")
+    print(f"outline_check: {count} standard cells {cells:,.0f} um2, macros {macros:,.0f} um2, "
+          f"fill and decap {spacers:,.0f} um2 not counted")
+    failures = 0
+    ok = utilization <= MAX_UTILIZATION
+    failures += not ok
+    print(f"outline_check: utilization {utilization:.2f}% (target {TARGET_UTILIZATION:.0f}%, limit {MAX_UTILIZATION:.0f}%) "
+          f"{'ok' if ok else 'OVER LIMIT'}")
+    ok = ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]
+    failures += not ok
+    print(f"outline_check: aspect ratio {aspect:.3f}:1 (target {TARGET_ASPECT}:1, range {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}) "
+          f"{'ok' if ok else 'OUT OF RANGE'}")
+    print(f"outline_check: {'PASS' if failures == 0 else 'FAIL'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

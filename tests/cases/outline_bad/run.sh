@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Outline check self-test
+# usage: tests/cases/outline_bad/run.sh CHECK_COMMAND...
+set -u
+here=$(dirname "$0")
+misses=0
+
+# Each layout must fail on its own fault
+for entry in "square.def|OUT OF RANGE" "crowded.def|OVER LIMIT"; do
+  IFS='|' read -r layout text <<< "$entry"
+  output=$("$@" --def "$here/$layout" 2>&1)
+  status=$?
+  if [ $status -ne 0 ] && grep -q "$text" <<< "$output"; then
+    echo "outline_bad: $layout: $(grep "$text" <<< "$output" | sed 's/^outline_check: //') -> ok"
+  else
+    echo "$output"
+    echo "outline_bad: $layout: exit $status, no '$text' -> MISSED"
+    misses=$((misses + 1))
+  fi
+done
+echo "outline_bad: $((2 - misses)) passed, $misses failed"
+[ "$misses" -eq 0 ]
