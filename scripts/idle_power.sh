@@ -19,8 +19,15 @@ begin=$(date +%s)
 for file in "$netlist" "$layout" $spef; do
   [ -f "$file" ] || fail "no file $file"
 done
-mkdir -p "$out"
+mkdir -p "$out/layout"
 echo "idle_power: netlist $netlist, layout $layout, parasitics ${spef:-estimated}, work in $out"
+
+# Copy the layout files, so that a flow run beside this one cannot change them midway
+cp "$netlist" "$layout" $spef "$out/layout/" || fail "cannot copy the layout files"
+netlist=$out/layout/$(basename "$netlist")
+layout=$out/layout/$(basename "$layout")
+[ -z "$spef" ] || spef=$out/layout/$(basename "$spef")
+echo "idle_power: netlist md5 $(md5sum < "$netlist" | cut -d' ' -f1)"
 
 # Build a model unless its options and sources are unchanged
 # usage: build NAME "OPTIONS" SOURCES...
@@ -111,13 +118,13 @@ for name, times in opened.items():
     rows = net.findall(text)
     if not rows or len(rows) != len(start):
         sys.exit(f"idle_power: activity_{name}.saif has {len(rows)} nets, its start file {len(start)}")
-    fixed = iter((row, first) for row, first in zip(rows, start))
+    start = iter(start)
     def rewrite(match):
-        row, first = next(fixed)
-        if row[0] != first[0]:
-            sys.exit(f"idle_power: {row[0]} against {first[0]} in the start file")
-        high, toggles = int(row[1]), int(row[2]) - int(first[2])
-        return f"({row[0]} (T0 {duration - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))"
+        first = next(start)
+        high, toggles = int(match.group(2)), int(match.group(3)) - int(first[2])
+        if match.group(1) != first[0] or toggles < 0:
+            sys.exit(f"idle_power: {match.group(1)} does not match {first[0]} in the start file")
+        return f"({match.group(1)} (T0 {duration - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))"
     text = net.sub(rewrite, text)
     text, count = re.subn(r"\(DURATION \d+\)", f"(DURATION {duration})", text)
     if count != 1:
