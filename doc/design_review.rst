@@ -66,14 +66,16 @@ First review
      - serious
      - Gaps cut to 60 and 200 um (2,760 um), and the outline comes from the
        routed cell area at RTL freeze.
-     - floorplan check in CI on every placed run
+     - floorplan check in CI on every placed run; ``make outline-check``
+       on the final layout
    * - DR-7
      - One full spare group in every 100 um square costs 3 to 6% of cell area,
        against the 2% target.
      - serious
      - Two tiers, a small set in every square and full groups on a 200 um
        grid, at the B0 clock gates and in the register bank.
-     - spare-cell report of the placement stage
+     - ``make spare-check`` on the final layout (share of cell area and a
+       small set in every square with logic)
    * - DR-8
      - With 20 clocks of blanking, rows 956 to 959 leave up to 16 clocks early,
        because the flush lines ran at 1,296 clocks.
@@ -98,21 +100,24 @@ First review
        and clears the ``clk`` chains.
      - moderate
      - With ``test_mode`` at 1 the core reset comes from ``rst_n`` directly.
-     - scan shift simulation (not yet built)
+     - ``make scan-shift-sim``, which shifts a 0 through the reset
+       synchronizer on every chain
    * - DR-12
      - The four flush lines keep the block busy for about 5,200 clocks after
        the last input pixel, so idle power 64 clocks after that pixel is near
        full load.
      - moderate
      - The idle window counts from the last pixel slot, flush lines included.
-     - workload run's window figures; idle-power script (not yet built)
+     - workload run's window figures; ``make idle-power`` (does not run
+       yet, see the README)
    * - DR-13
      - B0's spare flip-flops on the nearest leaf may sit behind a gated branch,
        so the sticky bit is never synchronized or cleared.
      - moderate
      - ``clk`` spares on the frame-control leaf, ``hclk`` spares on the
        ungated status-synchronizer leaf.
-     - placement stage's spare report; B0 trial (not yet built)
+     - ``make spare-check`` names the leaves of B0's spare flip-flops; the
+       B0 trial is not built yet
 
 Second review
 =============

@@ -543,7 +543,7 @@ The ten SRAMs cover 2.144 mm2 (six of 784.48 x 336.46 um, four of 416.64 x
 and repair, add about 0.75 mm2. Utilization is the area of standard cells and
 macros over the core area. At 54% that needs a core of about 5.35 mm2, so
 2,930 by 1,830 um at 1.6:1. The outline is derived again at RTL freeze from
-the cell area of the first routed layout.
+the cell area of the first routed layout, as below.
 
 The macros have their pins on one long edge and block Metal1 to Metal4. They
 stand in three rows, in orientation R0 or MX only, so their supply pins on
@@ -581,6 +581,23 @@ clock root and its gate sit in the centre gap. Each macro keeps a halo of at
 least 20 um. The capture flip-flops of a 64-bit macro form a row along its
 pin edge, and partial sums are formed for each facing pair of line buffers
 before the buses meet.
+
+Outline at RTL freeze
+---------------------
+
+The first routed layout (run r04) holds 703,053 um2 of standard cells after
+the clock tree, repair and spares, fill left out. With 2,144,408 um2 of macros
+the cells and macros cover 2,847,461 um2, so 54% needs a core of 5.273 mm2.
+At 1.6:1 that is 2,904.6 by 1,815.4 um. On the kit's site of 0.48 um and row
+of 3.78 um the core is 2,904.48 by 1,814.40 um (6,051 sites by 480 rows),
+which gives 54.0% and 1.60:1. The die adds 15.36 um at each side and 15.12 um
+at the top and bottom, so it is 2,935.20 by 1,844.64 um.
+
+The three macro rows fit. The middle row needs 60 um of west gap, two 64-bit
+macros of 784.48 um with 10 um between them, the 200 um centre gap, two
+32-bit macros of 416.64 um with 10 um between them, and a 30 um halo at the
+east end, 2,712.2 um in all, against 2,904.48 um. Three rows of 336.46 um
+leave two channels of 402.5 um each.
 
 Pins are placed by interface: the pixel input on the west edge, the merged
 output on the east edge, AHB-Lite, clocks and resets on the north edge, and

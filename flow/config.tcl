@@ -3,8 +3,8 @@
 # Outline (core in sites and rows of the kit: 0.48 um by 3.78 um)
 set site_width       0.48
 set row_height       3.78
-set core_width       2929.92
-set core_height      1829.52
+set core_width       2904.48
+set core_height      1814.40
 set margin_x         15.36
 set margin_y         15.12
 
@@ -64,3 +64,7 @@ set antenna_margin   10
 
 # Finishing
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Margin on slew and load limits at routing, percent, and the Liberty slew limit it applies to
+set route_limit_margin 20
+set eco_max_slew       2.507

@@ -33,6 +33,11 @@ foreach corner {slow fast} {
   set worst_hold [expr {min($worst_hold, 1e9 * [sta::worst_slack_scene $scene min])}]
 }
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold slews below the Liberty limit by the routing margin in this session only
+# Sign-off's slow corner extracts 12% more capacitance, and a weak gate on a long
+# wire over an SRAM ended 6% over the limit there while it passed here.
+set_max_transition [expr {$eco_max_slew * (1 - $route_limit_margin / 100.0)}] [current_design]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, load or fan-out violations" \
@@ -48,7 +53,7 @@ if {$worst_setup >= 0 && $worst_hold >= $eco_hold_margin && $limits == 0} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 global_route -start_incremental
 if {$limits > 0} {
-  repair_design
+  repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 }
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0

@@ -29,7 +29,9 @@ report_corners route
 # Repair timing on the global routes
 puts "route: repairing timing on the global routes"
 global_route -start_incremental
-repair_design
+# Sign-off extracts the slow corner with 12% more capacitance than these
+# estimates, so slew and load are repaired with margin.
+repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -107,3 +107,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload,seed=1"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# the kit's extra DRC rules run as at a release, where blocks of over 10,000 cells leave them out
+[decks]
+extra_rules = false
