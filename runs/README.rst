@@ -46,5 +46,45 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - -
      - ``r03_function.rst``
 
+   * - r04
+     - GDS, first outline
+     - +1.26
+     - 0.00
+     - +0.135
+     - 6 tracks at global route, 0 after detailed route
+     - 0 router markers
+     - 703,053
+     - ``r04_first_route.rst``
+   * - r05
+     - whole sign-off of r04's layout
+     - +1.23
+     - 0.00
+     - +0.12
+     - -
+     - stopped in the extra rules
+     - 702,700
+     - ``r05_first_signoff.rst``
+   * - r06
+     - GDS and whole sign-off at the derived outline
+     - +1.00
+     - 0.00
+     - +0.11
+     - 0 after detailed route
+     - 0
+     - 702,694
+     - ``r06_derived_outline.rst``
+   * - r07
+     - GDS with the slew ECO, whole sign-off and own checks
+     - +0.924
+     - 0.00
+     - +0.122
+     - 0 after detailed route
+     - 0
+     - 704,245
+     - ``r07_final.rst``
+
+From r05 on, slack is sign-off's own figure on its extracted parasitics;
+before that it is the flow's.
+
 The reference model's error report is ``model_report.txt``, made by
 ``model/error_report.py``.

@@ -28,7 +28,8 @@ frame with other blanking. The tiny-frames run now sends such a pair, and it
 fails on that mutant when applied by hand. The other six keep a unit clock
 gate or the root gate open longer (``busy``, ``accept`` or ``state_q == TAIL``
 stuck in the enable terms, and ``activity`` stuck at 1 in the idle counter).
-They change power only and no port, so no bench run can see them. The
-idle-power check is the test that covers them.
+They change power only and no port, so no bench run can see them. They
+would raise idle power, which the idle-power check measures, but that check
+has not been run on them.
 
 Run at commit 6d1718f.
