@@ -284,7 +284,7 @@ Units and pipeline
 
 Every unit runs on every clock and carries a valid bit and the frame and line
 markers beside the data, so no stage ever stalls. The 48 pipeline stages are
-shared as below. Each unit's depth is a constant in the RTL package.
+divided as below. Each unit's depth is a constant in the RTL package.
 
 .. list-table::
    :header-rows: 1
