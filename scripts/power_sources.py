@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
 # Erft-HDR supply feed points
-"""Write the IR-drop feed points of a layout as a sign-off include.
-
-The chip feeds the block from TopMetal2 straps that run east to west over
-it. A feed point is wherever such a strap crosses one of the block's
-TopMetal1 straps of the same net. VDD straps lie at the pitch from the core's
-lower edge, VSS straps half a pitch above them.
-"""
-
 import argparse
 import re
 import sys
@@ -38,6 +30,9 @@ def read_straps(def_path):
     return straps
 
 
+# The chip's TopMetal2 straps run east to west; a feed point is where one
+# crosses a TopMetal1 strap of the same net. VDD straps start at the core's
+# lower edge and VSS straps lie half a pitch above them.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
