@@ -117,7 +117,7 @@ proc place_spares {} {
   set groups 0
   set map [logic_map $::spare_group_pitch]
   dict for {key entry} $map {
-    if {[dict get $entry area] < 0.10 * $::spare_group_pitch ** 2} {
+    if {[dict get $entry area] < 0.15 * $::spare_group_pitch ** 2} {
       continue
     }
     set n [dict get $entry n]
