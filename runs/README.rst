@@ -83,6 +83,16 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 704,245
      - ``r07_final.rst``
 
+   * - r08
+     - r07 with fewer full spare groups, whole sign-off and own checks
+     - +0.983
+     - 0.00
+     - +0.114
+     - 0 after detailed route
+     - 0
+     - 703,617
+     - ``r08_spare_share.rst``
+
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
 

@@ -8,16 +8,16 @@ erft_hdr,bench_idle_end_ns,462695
 erft_hdr,bench_idle_start_ns,443828
 erft_hdr,bench_latency_clocks,52
 erft_hdr,bench_pixels_per_clock,0.98918
-erft_hdr,cell_area_um2,704245
+erft_hdr,cell_area_um2,703617
 erft_hdr,core_area_um2,5.26989e+06
 erft_hdr,die_area_um2,5.41439e+06
-erft_hdr,excepted_endpoints,2612
+erft_hdr,excepted_endpoints,2600
 erft_hdr,exceptions,16
-erft_hdr,hold_slack_ns,0.122454
+erft_hdr,hold_slack_ns,0.114103
 erft_hdr,max_delays_ns,34
 erft_hdr,period_ns,9.433
-erft_hdr,power_mw,69.6043
-erft_hdr,setup_slack_ns,0.924049
+erft_hdr,power_mw,69.8409
+erft_hdr,setup_slack_ns,0.983253
 erft_hdr,synth_cells,30804
-erft_hdr,timed_endpoints,28073
-erft_hdr,wire_length_um,2.17641e+06
+erft_hdr,timed_endpoints,28049
+erft_hdr,wire_length_um,2.18163e+06
