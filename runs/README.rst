@@ -93,6 +93,16 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 703,617
      - ``r08_spare_share.rst``
 
+   * - r09
+     - DRC with the extra rules on r07's GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``r09_extra_drc.rst``
+
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
 
