@@ -67,3 +67,8 @@ min = 0.987
 [[goal]]
 figure = "bench_max_latency_clocks"
 max = 56
+
+# Outline fixed at RTL freeze: 54% utilization at 1.6:1, die 2,935.20 x 1,844.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 5415000
