@@ -27,6 +27,9 @@ set max_supply_layer TopMetal1
 set rail_width       0.44
 set m5_macro_width   2.0
 set m5_macro_pitch   20.0
+set m5_width         2.0
+set m5_pitch         52.92
+set m5_first_rail    7
 set tm1_width        6.0
 set tm1_pitch        100.8
 # The chip's TopMetal2 straps feed the TopMetal1 straps only where they cross,

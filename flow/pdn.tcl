@@ -10,8 +10,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails and TopMetal1 straps, which are the block pins
-# Metal5 straps stay off the logic: their vias block the rail stacks in the
-# narrow channels beside the middle row, and Metal5 is the top signal layer.
 puts "pdn: building the core grid"
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
@@ -29,4 +27,19 @@ add_pdn_stripe -grid sram -layer Metal5 -width $m5_macro_width -pitch $m5_macro_
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+pdngen
+
+# Metal5 straps over the logic
+# The generator feeds rails only from the lowest strap layer of their grid,
+# and a horizontal Metal5 strap can feed no horizontal rail, so every channel
+# beside the macros fails its repair (PDN-0179). The straps are therefore a
+# second grid on top of the finished one. The rails keep their stacks to
+# TopMetal1, and each strap lies midway between two rails, clear of them.
+puts "pdn: adding Metal5 straps over the logic"
+pdngen -reset
+define_pdn_grid -existing
+define_pdn_grid -name core_metal5 -voltage_domains CORE
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width $m5_width -pitch $m5_pitch -starts_with POWER \
+  -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset [expr {($m5_first_rail + 0.5) * $row_height}]
+add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 pdngen
