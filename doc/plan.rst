@@ -487,6 +487,44 @@ registers of the core have their own gates, open only while a set is staged or
 applied. The register bank's clock is gated by its write enable. Every gate is
 an ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on its test enable.
 
+Each gate opens and closes at a fixed clock of the frame. Let ``E`` be the
+clock in which the accepted ``in_sof`` is sampled at the input ports, and
+``T`` the clock of the frame's last pixel slot, which is the last flush slot
+(``T(1279, last line + 4)`` above). Each unit clock then has rising edges
+exactly in the clocks of this table, and none outside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - First edge
+     - Last edge
+   * - Weight
+     - ``E + 1``
+     - ``T + 17``
+   * - First pass
+     - ``E + 1``
+     - ``T + 29``
+   * - Coefficients
+     - ``E + 2``
+     - ``T + 49``
+   * - Second pass
+     - ``E + 2``
+     - ``T + 57``
+   * - Exposure delay
+     - ``E + 2``
+     - ``T + 57``
+   * - Blend
+     - ``E + 2``
+     - ``T + 61``
+
+The root clock has an edge in every clock from the one after a valid pixel
+is sampled at the ports up to ``T + 65``, which is 64 clocks after the last
+slot enters the port register. It also runs from 8 clocks before each flush
+line starts. Between frames a valid pixel that is not part of a frame opens
+it in the same way, and it closes 64 clocks after that pixel's port
+register clock. A frame is accepted at the earliest in clock ``T + 64``.
+
 The coefficient and second-pass gate enables are named nets. B0 ANDs each with
 an OR of that unit's stage valid bits and its incoming valid, so that the two
 units also stop in horizontal blanking.
@@ -608,10 +646,55 @@ TopMetal1 straps, and Metal5 straps cross each SRAM's Metal4 supply pins.
 Signals use Metal1 to Metal5. Static IR drop must stay within 3% on each of
 VDD and VSS, fed only where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps. The chip's TopMetal2 straps run east to west at a pitch of
-150 um for each net, with VSS half a pitch above VDD, and the block's
-TopMetal1 straps are 6 um wide at a pitch of 100.8 um for each pair. That
-gives about 380 feed points on VDD and 350 on VSS. The block is flat, so the
-whole 3% is its own and there is no hierarchy to time flat.
+150 um for each net, with VSS half a pitch above VDD. That gives about 380
+feed points on VDD and 350 on VSS. The block is flat, so the whole 3% is its
+own and there is no hierarchy to time flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch for each net
+     - Connects to
+   * - Metal1 rails
+     - horizontal
+     - 0.44 um
+     - 7.56 um (two rows)
+     - TopMetal1, by a stack at every crossing
+   * - Metal5 straps over the logic
+     - horizontal
+     - 2.0 um
+     - 52.92 um, VDD and VSS alternate every 26.46 um
+     - TopMetal1
+   * - Metal5 straps over the SRAMs
+     - horizontal
+     - 2.0 um
+     - 20 um
+     - SRAM Metal4 pins and TopMetal1
+   * - TopMetal1 straps (block pins)
+     - vertical
+     - 6.0 um
+     - 104.88 um (46 tracks, the 100.8 um asked for rounded onto the tracks)
+     - chip TopMetal2
+
+The drop does not size the Metal5 straps. Without them it was 0.065% (r08),
+because every rail reaches TopMetal1 at least every 52 um. The straps mesh the
+TopMetal1 straps, so that current shares between straps wherever the chip's
+feed points lie, and they are sized by the Metal5 tracks the channels need.
+Each strap sits midway between two rails, clear of the rail stacks under
+every TopMetal1 strap, and takes 6 of the 63 Metal5 tracks in its 26.46 um,
+about 10% of Metal5 over the logic. At global route the straps took 8% of
+the Metal5 capacity, and Metal5 usage went from 6.5% to 6.2% with no overflow
+(r08 against r11), so the channels keep ample room. The drop with the straps
+is 0.067% (r11).
+
+The rails are not fed from Metal5. The grid generator feeds rails only from
+the lowest strap layer of their grid, and a horizontal Metal5 strap can feed
+no horizontal rail, so with Metal5 in the core grid every channel beside the
+middle row fails its repair (PDN-0179). The Metal5 straps are therefore built
+as a second grid on top of the finished core and SRAM grids.
 
 Sizing
 ======
