@@ -3,7 +3,9 @@ Design review table
 ====================
 
 The plan was reviewed twice before the RTL was written, each time by readers
-who had only the requirements and the plan. Each finding below was worked
+who had only the requirements and the plan. The two changes of revision B0
+were reviewed the same way before their design, against A0's plan, RTL and
+layout. Each finding below was worked
 through a concrete case. The fix is in the design plan and the interface
 description, and the last column names the run or check that covers it. A
 bench run is named by its plusargs (``test=NAME``).
@@ -73,7 +75,8 @@ First review
        against the 2% target.
      - serious
      - Two tiers, a small set in every square and full groups on a 200 um
-       grid, at the B0 clock gates and in the register bank.
+       grid and in the register bank. The groups meant for the B0 clock gates
+       were not placed (see B0-6).
      - ``make spare-check`` on the final layout (share of cell area and a
        small set in every square with logic)
    * - DR-8
@@ -168,3 +171,75 @@ Second review
      - moderate
      - Events use a level handshake that rests at 0 on both sides.
      - ``test=resets``
+
+Review of revision B0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0-1
+     - The coefficient unit's stage valid bits, its incoming valid and its
+       clamp pipeline are not in A0's netlist, because nothing at the top
+       reads them. An enable built on them needs 19 new flip-flops, and a
+       patch that names them can never be proven equal to the B0 netlist.
+     - serious
+     - Both gates are enabled by frame control's idle counter below 48, so
+       they stop once a line has left both units. The patch names only
+       registers that A0's netlist kept.
+     - B0 mode of the gate-activity check; B0 equivalence and RTL checks
+   * - B0-2
+     - The second pass has no stage valid bits. Gated on the coefficient
+       valid it never opens, and 6,026 of 6,400 pixels are wrong. An enable
+       that leaves out its own output valid holds ``out_valid`` low while
+       pixels change.
+     - serious
+     - As B0-1. The idle counter covers the step delay line and the output
+       register.
+     - B0 bench, all runs, 16 and 120 clocks of blanking
+   * - B0-3
+     - ``slope_clamp_sel`` is not qualified by a valid and holds its last
+       value whenever the coefficient clock stops, so bit 8 reads 1 after
+       ``rst_n`` with no frame and a new frame starts with the bit set.
+     - serious
+     - The set is qualified by the step delay's pixel bit at stage 22 and by
+       the centre-row flag, captured into a spare flip-flop at the line
+       start of stage 16. An RTL assertion compares the pair with the A0
+       qualifier on every clock.
+     - ``test=slope_clamp``, ``test=resets``, ``test=tiny_frames`` in the
+       B0 bench
+   * - B0-4
+     - The top-level ``frame_start`` fires on dropped frame starts, so a
+       clamped frame can read 0.
+     - moderate
+     - The clear is ``accept_q``, an accepted frame start.
+     - ``test=framing`` in the B0 bench
+   * - B0-5
+     - A bit cleared at the next frame start can be read for only about
+       25 us at the shortest vertical blanking, so a monitor that polls at a
+       fixed phase can miss a frame's clamps.
+     - moderate
+     - None in B0, since the requirement asks for a clear at frame start. The
+       interface description states the read window.
+     - interface description, Revision B0
+   * - B0-6
+     - The spare groups planned beside the coefficient and second-pass clock
+       gates were never placed, because their search pattern missed the
+       gates' names.
+     - minor
+     - The plan now states what was placed. B0 uses small-set cells there.
+     - spare report of the B0 ECO
+   * - B0-7
+     - Resets of one domain with bit 8 set contradict the interface text:
+       ``rst_n`` alone clears it, and after ``hresetn`` alone the first read
+       returns 0 and the next 1.
+     - minor
+     - Both outcomes are stated in the interface description.
+     - ``test=resets`` in the B0 bench
+

@@ -232,10 +232,11 @@ writes.
      - a frame was dropped
    * -
      -
-     - 8
+     - 8 ``SLOPE_SAT``
      - RO
      - 0
-     - reserved in A0 (slope saturation in B0)
+     - A0: reserved, reads 0. B0: a slope clamped in the current frame, see
+       Revision B0
    * - 0x008
      - ``RATIO``
      - 7:0
@@ -385,3 +386,43 @@ the reset itself.
 ``STATUS``. The core keeps running the frame and the configuration it has.
 An event in flight when ``hresetn`` is asserted may or may not set its bit
 after the reset, because it did happen; a reset never creates an event.
+
+Revision B0
+===========
+
+B0 differs from A0 at the ports only in ``STATUS`` bit 8, ``SLOPE_SAT``. It
+reads 1 once a slope has clamped in a coefficient that the filter uses in the
+current frame. A coefficient counts exactly when its window is centred on a
+pixel of the frame, so the windows that the block forms above and below the
+frame and beyond its first and last columns never set the bit. An accepted
+``in_sof`` clears it. A frame start that is dropped or ignored leaves it as
+it is.
+
+The bit is judged in the core and reaches the register bank through a
+two-stage synchronizer. A frame's last coefficient is computed during its
+flush lines, before the frame's last output pixel, so a read after
+``out_eof`` and before the next accepted ``in_sof`` returns the whole
+frame's result. Between frames at the shortest vertical blanking that window
+is about 25 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A clamp and an accepted ``in_sof`` in the same clock
+     - the bit is set; the set wins. It cannot happen, because a frame's
+       last coefficient is computed at least two line periods before the
+       next frame can be accepted
+   * - A read whose data phase ends less than about 2 ``hclk`` + 1 ``clk``
+       cycles after a set or a clear
+     - returns either value
+   * - A write to ``STATUS`` with bit 8 set
+     - bit 8 is read-only and keeps its value; bits 3:0 behave as in A0
+   * - ``rst_n`` alone with the bit set
+     - the bit clears, and reads return 0 from about 3 ``hclk`` cycles
+       after ``rst_n`` falls. Bits 3:0 are untouched
+   * - ``hresetn`` alone with the bit set
+     - the synchronizer clears. A read whose address phase is in the first
+       ``hclk`` cycle after ``hresetn`` rises returns 0, and later reads
+       return 1 again. No clamp is lost and none is created

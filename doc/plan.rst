@@ -490,8 +490,9 @@ an ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on its test enable.
 Each gate opens and closes at a fixed clock of the frame. Let ``E`` be the
 clock in which the accepted ``in_sof`` is sampled at the input ports, and
 ``T`` the clock of the frame's last pixel slot, which is the last flush slot
-(``T(1279, last line + 4)`` above). Each unit clock then has rising edges
-exactly in the clocks of this table, and none outside them.
+(``T(1279, last line + 4)`` above). A unit clock is the root clock gated
+again, so it has a rising edge in exactly those clocks of the table's window
+in which the root clock has one.
 
 .. list-table::
    :header-rows: 1
@@ -519,11 +520,13 @@ exactly in the clocks of this table, and none outside them.
      - ``T + 61``
 
 The root clock has an edge in every clock from the one after a valid pixel
-is sampled at the ports up to ``T + 65``, which is 64 clocks after the last
-slot enters the port register. It also runs from 8 clocks before each flush
-line starts. Between frames a valid pixel that is not part of a frame opens
-it in the same way, and it closes 64 clocks after that pixel's port
-register clock. A frame is accepted at the earliest in clock ``T + 64``.
+is sampled at the ports up to 65 clocks after the slot of that line's last
+pixel, which is 64 clocks after that slot enters the port register. A valid
+pixel outside a frame starts a line of 1,280 slots in the same way. Ahead of
+each flush line the root clock starts 5 clocks before the line's first slot
+``F`` (its first edge is in clock ``F - 5``). The root therefore also stops
+in horizontal blanking longer than 64 clocks, and so do the unit
+clocks. A frame is accepted at the earliest in clock ``T + 64``.
 
 The coefficient and second-pass gate enables are named nets. B0 ANDs each with
 an OR of that unit's stage valid bits and its incoming valid, so that the two
@@ -556,8 +559,11 @@ Spare cells take 2% of the standard-cell area in two tiers.
   100 um square that holds logic, about 1% in total.
 * Full groups (NAND2, NOR2, inverter, AND2, OR2, MUX2, XOR2, AOI21 and a scan
   flip-flop on the nearest clock leaf and scan chain of that region's clock)
-  on a 200 um grid, beside the coefficient and second-pass clock gates and in
-  the register bank, about 1% in total.
+  on a 200 um grid and in the register bank, about 1% in total. The groups
+  meant for the coefficient and second-pass clock gates were not placed,
+  because their search pattern missed the gates' names. The nearest full
+  groups are 98 um and 190 um from those gates, and B0 needs only small-set
+  cells there.
 
 The spare flip-flops that B0 needs sit on leaves that always clock. The
 ``clk`` spares are on the frame-control leaf and the ``hclk`` spares on the
@@ -572,6 +578,60 @@ and B0 on the active, poly, implant and contact layers must be empty.
 #. A sticky slope-saturation bit is set in the ``clk`` domain when the slope
    clamps, cleared at frame start, synchronized by two spare ``hclk``
    flip-flops and read as status bit 8, which A0 reserves and reads as 0.
+
+Revision B0
+===========
+
+B0 can use only registers that A0's netlist kept. Synthesis removed the
+coefficient unit's stage valid bits and its clamp pipeline, because nothing
+at the top reads ``coef_valid`` or ``slope_clamp``, and the second pass never
+had stage valid bits. Both changes are therefore built on registers that
+carry the same timing: frame control's idle counter and the second pass's
+step delay line.
+
+Horizontal-blanking gates
+-------------------------
+
+The idle counter ``gate_count_q`` in frame control counts the clocks since
+the last pixel slot and never runs on while a line is in progress. In B0 the
+coefficient and second-pass gate enables are each ANDed with
+``gate_count_q < 48``. The last edge that the coefficient unit needs for a
+slot ``t`` is ``t + 36`` and the second pass's is ``t + 43``, so a line's
+data has left both units when the counter reaches 48. The counter restarts
+on the next valid pixel, in time for the second pass's first step of the
+line, and ahead of each flush line.
+
+In B0 the coefficient and second-pass clocks therefore have no edges from
+about 49 clocks after a line's last slot until the next line starts. With 16 clocks
+of blanking they never stop within a frame, and with 120 clocks they stop for
+72 clocks a line, against 56 clocks for the root in A0. The enable costs
+three gates (AOI21 and two AND2, or their NAND2, NOR2 and inverter
+equivalents). Its paths start at frame-control registers, which had 7.1 ns
+of slack into the two gates in A0.
+
+Slope saturation
+----------------
+
+The clamp select ``slope_clamp_sel`` of the coefficient unit counts only for
+a coefficient the second pass uses, which the A0 RTL marks with
+``stage_valid[8]`` in the same clock. B0 rebuilds that qualifier from kept
+registers. Its column part is the step delay's pixel bit
+``u_step_delay.stage_q[22][0]``, which is high exactly in the clocks in which
+stage 8 holds a window column. Its row part is the first pass's
+``centre_valid_q``, captured into the spare flip-flop ``spare_b0_clk_1`` when
+the delayed line-start bit ``u_step_delay.stage_q[16][1]`` passes, so that
+the flag changes with the line at stage 8. An assertion in the B0 RTL checks
+on every ``clk`` cycle that the rebuilt qualifier equals ``stage_valid[8]``.
+
+The sticky bit is held in ``spare_b0_clk_0`` on the frame-control leaf of
+``clk``. It is set by a qualified clamp and cleared by ``accept_q``, the
+register that marks an accepted frame start, and a set wins over a clear in
+the same clock. The two cannot meet, because the last coefficient of a frame
+is computed at least two line periods and 64 clocks before the next frame can
+be accepted. ``spare_b0_hclk_0`` and ``spare_b0_hclk_1`` on the ungated
+status leaf of ``hclk`` synchronize the bit, and the status read ORs it into
+bit 8 of ``ahb_hrdata`` when ``STATUS`` is read. Change 2 uses 13 gates and
+the four B0 flip-flops.
 
 Floorplan
 =========
