@@ -1,0 +1,348 @@
+===========================
+Erft-HDR integration guide
+===========================
+
+``erft_hdr`` is a flat hard block in IHP SG13G2 with 40,657 placed standard
+cells and ten single-port SRAMs. Its outline is 2,935.20 by 1,844.64 um. It runs
+``clk`` at 106 MHz and its AHB-Lite slave on ``hclk`` at 66 MHz. Signals are
+routed on Metal1 to Metal5 and the supply grid ends on TopMetal1, so you join
+the block from TopMetal2. The ports and the register map are specified in the
+interface description.
+
+The figures in this guide come from the A0 layout of run r08 at commit
+071befe, unless the text names the sign-off of that run instead.
+
+Views
+=====
+
+``make handoff-a0`` writes the views of revision A0 into ``build/handoff/a0``
+from the final database. ``make handoff-b0`` does the same for B0 into
+``build/handoff/b0`` and adds the XOR against A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``erft_hdr.gds``
+     - layout, with the cells' and SRAMs' layouts merged in
+   * - ``erft_hdr.lef``
+     - abstract with pins, antenna data and obstructions
+   * - ``erft_hdr.v``
+     - netlist without supply connections, fill cells removed
+   * - ``erft_hdr_pg.v``
+     - netlist with ``VDD`` and ``VSS`` connections, fill cells removed
+   * - ``erft_hdr_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - timing models of the functional mode, one corner each
+   * - ``erft_hdr_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
+       ``_fast_1p32V_m40C.spef``
+     - parasitics of the routed wires, one corner each
+   * - ``erft_hdr_func.sdc``, ``erft_hdr_shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``erft_hdr.md5``
+     - checksums of the files above
+
+Each timing model was written in a session that had only its corner loaded,
+so the fast model carries the fast clock-to-output. The SRAMs are
+characterized at -55 C for the fast corner, the cells at -40 C.
+
+The two SDC files stand alone. All numbers are resolved, nothing is sourced,
+and each port delay names the register clock pin that lies nearest the mean
+clock arrival at all three corners as its ``-reference_pin``. Each file was
+read back alone at each corner with the SPEF of that corner and gave the
+same worst slack as the session that wrote it (functional mode: setup
++1.025 ns at the slow corner, hold +0.125 ns at the fast corner).
+
+Pins
+====
+
+Signal pins are 0.20 um wide and reach 0.72 um into the outline. Coordinates
+count from the lower left corner of the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span along the edge (um)
+   * - North
+     - Metal2
+     - 90
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn`` and the 86 AHB-Lite pins
+     - x = 1,655.4 to 2,042.0, and the nine unread AHB inputs
+       (``ahb_htrans[0]``, ``ahb_hwdata[31:24]``) at 2,862.6 to 2,918.0
+   * - South
+     - Metal2
+     - 34
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - x = 1,624.2 to 2,006.0
+   * - West
+     - Metal3
+     - 28
+     - ``in_valid``, ``in_sof``, ``in_eol``, ``in_eof``, ``in_long[11:0]``,
+       ``in_short[11:0]``
+     - y = 1,120.9 to 1,459.2
+   * - East
+     - Metal3
+     - 24
+     - ``out_valid``, ``out_sof``, ``out_eol``, ``out_eof``,
+       ``out_pixel[19:0]``
+     - y = 560.2 to 699.0
+
+The clock pins sit on the north edge at x = 1,655.5 um (``clk``) and
+2,039.5 um (``hclk``).
+
+Supply
+======
+
+``VDD`` and ``VSS`` are pins of ``USE POWER`` and ``USE GROUND`` on vertical
+TopMetal1 straps, 6 um wide. The straps alternate every 52.44 um, so a pair
+repeats every 104.88 um. That is the planned 100.8 um, snapped to the
+TopMetal1 track grid of 2.28 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal1 straps
+     - Strap centres (um)
+     - Your TopMetal2 strap centres (um)
+     - Feed points
+   * - ``VDD``
+     - 27 full-height (y = 14.90 to 1,829.74) and a short one at the west
+       edge (y = 721.35 to 1,123.29)
+     - x = 92.66 + 104.88 k, k = 0 to 26, and x = 28.82 for the short one
+     - y = 15.12 + 150 k, k = 0 to 12
+     - 354
+   * - ``VSS``
+     - 28 full-height (y = 14.90 to 1,830.15)
+     - x = 40.22 + 104.88 k, k = 0 to 27
+     - y = 90.12 + 150 k, k = 0 to 11
+     - 336
+
+The static IR drop of the block is judged with the supply fed only where your
+TopMetal2 straps cross its TopMetal1 straps. The figure therefore assumes
+your straps as the table gives them: east to west, one strap of each net
+every 150 um, ``VSS`` half a pitch above ``VDD``, and a TopVia2 array at each
+crossing. A coarser pitch or a missing crossing raises the drop, and a finer
+pitch lowers it.
+
+The block is flat, so the whole budget of 3% on each of ``VDD`` and ``VSS`` is
+its share at this level. The sign-off of run r08 found a worst static drop of
+0.065% (0.78 mV) from the feed points to the cells. Its full-load power at the
+typical corner was 69.8 mW, SRAMs included. The drop from your pads to the
+feed points, TopMetal2 straps and TopVia2 cuts included, is yours. Keep it
+within the chip's budget less the 3% of the block, so that the cells of the
+block stay within the chip's total.
+
+Routing over the block
+======================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline. You may
+cross the block on TopMetal2 only, with your supply straps and with signals.
+Drop no via into the block other than TopVia2 onto its supply straps. The
+parasitics of the block were extracted with nothing above TopMetal1, so wide
+signal routes on TopMetal2 over its logic add coupling that the SPEF does not
+hold.
+
+Clocks
+======
+
+The two clocks are asynchronous to each other, and each crossing between them
+is synchronized inside the block. The timing models give the clock tree delay
+from each pin to the registers as a minimum
+and a maximum clock tree path. The table gives the rising edge for a 0 ns
+transition at the pin, and the tables grow with the transition that your
+driver gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` min (ns)
+     - ``clk`` max (ns)
+     - ``hclk`` min (ns)
+     - ``hclk`` max (ns)
+   * - ``erft_hdr_slow_1p08V_125C.lib``
+     - 1.587
+     - 1.950
+     - 0.652
+     - 0.693
+   * - ``erft_hdr_typ_1p20V_25C.lib``
+     - 1.006
+     - 1.242
+     - 0.416
+     - 0.445
+   * - ``erft_hdr_fast_1p32V_m40C.lib``
+     - 0.662
+     - 0.824
+     - 0.281
+     - 0.300
+
+Balance your clock tree to these latencies. Where you give the clock pins an
+earlier edge, the port timing below moves with it.
+
+Port timing
+===========
+
+The models hold setup and hold checks at the inputs and clock-to-output arcs
+at the outputs, all against the clock pins. The table gives their range over
+the ports, for 0 ns transitions and a 20 fF output load. Clock-to-output runs
+from the earliest to the latest arc and already contains the clock latency
+above. The negative setup times reflect the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to output (ns)
+     - ``hclk`` to output (ns)
+     - ``clk`` setup (ns)
+     - ``clk`` hold (ns)
+     - ``hclk`` setup (ns)
+     - ``hclk`` hold (ns)
+   * - slow
+     - 2.646 to 4.466
+     - 1.308 to 3.485
+     - -1.151 to -0.254
+     - 0.764 to 1.476
+     - 0.072 to 1.143
+     - -0.521 to 0.229
+   * - typical
+     - 1.677 to 2.839
+     - 0.820 to 2.186
+     - -0.713 to -0.178
+     - 0.514 to 0.915
+     - 0.031 to 0.710
+     - -0.287 to 0.143
+   * - fast
+     - 1.120 to 1.875
+     - 0.550 to 1.452
+     - -0.469 to -0.127
+     - 0.351 to 0.589
+     - 0.014 to 0.466
+     - -0.176 to 0.104
+
+On ``clk`` the outputs are ``out_*`` and ``scan_out[13:0]``, 38 in all. On
+``hclk`` they are ``ahb_hrdata[23:0]``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``scan_out[15:14]``, 28 in all. The arcs are ordered fast < typical < slow, and
+the hand-off stops on one that is not.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Resets
+     - Assertion
+     - Release
+     - In the timing model
+   * - ``rst_n``
+     - the core (``clk`` domain)
+     - asynchronous, at any time
+     - synchronized inside by a two-stage synchronizer on ``clk``
+     - a setup arc against ``clk`` only, which stands for the 5.0 ns bound on
+       the wire to the synchronizer
+   * - ``hresetn``
+     - the register bank (``hclk`` domain)
+     - asynchronous
+     - synchronous to ``hclk``, as an AHB-Lite fabric releases it
+     - setup and hold against ``hclk``, like an AHB input
+
+Hold each reset low for at least three ``hclk`` cycles. A reset of one domain
+leaves the other running. Where your ``rst_n`` comes from a source that is
+not timed to ``clk``, treat its arc as asynchronous in your constraints.
+With ``test_mode`` at 1 the core reset comes straight from ``rst_n``, past its
+synchronizer.
+
+Scan and test pins
+==================
+
+All 6,150 flip-flops of the block are scan flip-flops, in 16 chains. No chain
+mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Use
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - chains 0 to 13, shifted on ``clk``, 407 or 408 flip-flops each
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - chains 14 and 15, shifted on ``hclk``, 220 or 221 flip-flops each
+   * - ``scan_en``
+     - 1 shifts the chains and opens the clock gates through their test enable
+   * - ``test_mode``
+     - 1 in scan test, takes the core reset past its synchronizer
+
+In the functional mode tie ``scan_en`` and ``test_mode`` to 0. The shift mode
+runs both clock pins at 40 ns (25 MHz) as separate tester clocks, with
+``scan_en`` and ``test_mode`` at 1 and ``rst_n`` held high. Only these two
+modes are constrained, so capture with ``test_mode`` at 1 and ``scan_en`` at 0
+has no constraints.
+
+Metal fill and density
+======================
+
+The layout of the block holds no metal or active fill, and its density was not
+checked. Your fill must cover the outline of the block as well as the rest of
+the chip, and density must be checked on the filled chip.
+
+What the timing model leaves out
+================================
+
+* Paths inside the block, between registers and across ``clk`` and ``hclk``.
+  These are signed off with the block. The writer of the models also drops
+  the exceptions with ``-to`` or ``-through``, which are the bounds on the
+  crossings.
+* The shift mode. The models are written with ``scan_en`` and ``test_mode``
+  at 0, so these two pins have no arcs. Time shift with
+  ``erft_hdr_shift.sdc`` on the netlist and SPEF.
+* Driving cells. The models were written with none, so the transition of
+  your drivers indexes their tables.
+* Wire RC corners. All models and SPEF files come from the nominal extraction
+  (see below). The sign-off of the block timed the slow corner with 12% more and
+  the fast corner with 12% less wire capacitance (322.0 and 253.0 pF against
+  287.5 pF).
+* Ports that do nothing. ``ahb_htrans[0]`` and ``ahb_hwdata[31:24]`` are not
+  read, and ``ahb_hrdata[31:24]`` are constant 0, so none of them has an arc.
+* Power. The models carry no power data.
+
+Parasitics
+==========
+
+The platform has a single set of extraction rules, at nominal RC. The kit
+also holds minimum, nominal and maximum rule sets that were generated with
+open tools, which the kit's set-up for the open flow leaves switched off. On
+this layout their nominal set gives 2.4 times the wire capacitance of the
+platform's rules, so the views do not use them. Each corner's SPEF is
+therefore the same nominal extraction, named for its corner.
+
+A0 and B0
+=========
+
+B0 is A0 with two metal-only changes, each of at most 30 spare gates. No
+instance is added, moved or resized, and the pins, outline and supply straps
+stay the same. Take all views of B0 from the B0 hand-off nonetheless,
+because the wires, netlist and timing change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - ``STATUS`` bit 8
+     - reads 0
+     - reads the sticky slope-saturation bit
+   * - Coefficient and second-pass clock gates
+     - close outside a frame
+     - also close in horizontal blanking
+   * - XOR against A0 on the active, poly, implant and contact layers
+     -
+     - must be empty, reported by ``make handoff-b0``
