@@ -287,3 +287,11 @@ idle-power:
 
 idle-power-selftest:
 	tests/cases/power_bad/run.sh $(OWN_NETLIST) $(OWN_DEF)
+
+# Revision B0 and the hand-off views
+include b0.mk
+include handoff.mk
+
+.PHONY: handoff-selftest
+handoff-selftest:
+	PNR="$(PNR)" tests/cases/handoff_bad/run.sh

@@ -9,6 +9,8 @@ spef=${POWER_SPEF:-}
 [ -n "$spef" ] || [ ! -f "${netlist%.v}.spef" ] || spef=${netlist%.v}.spef
 out=${OUT:-build/own_power}
 threads=${THREADS:-4}
+rtl_list=${RTL_LIST:-rtl/files.f}
+bench=${BENCH_DIR:-tb}
 lib_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$lib_dir/sg13g2_sram/verilog
 sram_models="$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -21,6 +23,7 @@ for file in "$netlist" "$layout" $spef; do
 done
 mkdir -p "$out/layout"
 echo "idle_power: netlist $netlist, layout $layout, parasitics ${spef:-estimated}, work in $out"
+echo "idle_power: RTL $rtl_list, bench $bench"
 
 # Copy the layout files, so that a flow run beside this one cannot change them midway
 cp "$netlist" "$layout" $spef "$out/layout/" || fail "cannot copy the layout files"
@@ -62,8 +65,8 @@ else
       | awk '{ printf "public_flat_rd -module \"erft_hdr_tb\" -var \"%s\"\n", $1 }'
   } > "$out/ports.vlt"
   # shellcheck disable=SC2046
-  build power_tb "--timing --top-module erft_hdr_tb" "$out/ports.vlt" $(cat rtl/files.f) $sram_models \
-    tb/models/sg13g2_slgcp_1.v tb/erft_ref_pkg.sv tb/erft_hdr_tb.sv tests/power_record.cpp
+  build power_tb "--timing --top-module erft_hdr_tb" "$out/ports.vlt" $(cat "$rtl_list") $sram_models \
+    "$bench/models/sg13g2_slgcp_1.v" "$bench/erft_ref_pkg.sv" "$bench/erft_hdr_tb.sv" tests/power_record.cpp
 
   echo "idle_power: workload run of the bench"
   PORT_RECORD=$out/ports.txt "$out/power_tb/Vpower_tb" +test=workload +seed=1 +period_ns=9.433 > "$out/workload.log" 2>&1 \
