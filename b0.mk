@@ -6,7 +6,7 @@ B0_SYNTH := $(B0_DIR)/synth
 B0_RTL_PATCH := eco/b0_rtl.patch
 B0_TB_PATCH  := eco/b0_tb.patch
 
-.PHONY: b0 b0-rtl b0-tb b0-synth b0-eco b0-signoff b0-checks
+.PHONY: b0 b0-rtl b0-tb b0-synth b0-eco b0-spares b0-xor spare-usage-selftest gds-xor-selftest
 
 b0: $(B0_FLOW)/6_final.gds
 
@@ -62,3 +62,17 @@ $(B0_FLOW)/6_final.gds: $(B0_FLOW)/6_final.odb flow/gds_merge.py
 	  $(foreach m,1024x64 1024x32,--gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(m)_c2_bm_bist.gds) \
 	  --map $(PLATFORM_DIR)/sg13g2.map > $(B0_FLOW)/6_final_gds.log 2>&1 || { tail -20 $(B0_FLOW)/6_final_gds.log; rm -f $@; exit 1; }
 	@grep -E '^gds:' $(B0_FLOW)/6_final_gds.log
+
+# Checks of the ECO against A0: spare cells used by each change, and the
+# XOR of the base layers
+b0-spares: $(B0_FLOW)/6_final.odb
+	$(PYTHON) scripts/spare_usage.py $(FLOW_OUT)/6_final.def $(B0_FLOW)/6_final.def --report $(B0_DIR)/spares.rpt
+
+b0-xor: $(B0_FLOW)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_xor.py $(FLOW_OUT)/6_final.gds $(B0_FLOW)/6_final.gds --report $(B0_DIR)/xor.rpt
+
+spare-usage-selftest:
+	scripts/spare_usage_selftest.sh
+
+gds-xor-selftest:
+	scripts/gds_xor_selftest.sh $(FLOW_OUT)/6_final.gds

@@ -100,7 +100,7 @@ $(HANDOFF_DIR)/b0/xor_a0.rpt: $(HANDOFF_DIR)/a0/$(TOP).gds $(HANDOFF_DIR)/b0/$(T
 	@test -f scripts/gds_xor.py || { echo "handoff: scripts/gds_xor.py is missing, so B0 has no XOR against A0"; exit 1; }
 	@echo "handoff: b0 XOR against a0"
 	@start=$$(date +%s); \
-	$(PYTHON) scripts/gds_xor.py $(HANDOFF_DIR)/a0/$(TOP).gds $(HANDOFF_DIR)/b0/$(TOP).gds -o $@ \
+	$(PYTHON_EXE) scripts/gds_xor.py $(HANDOFF_DIR)/a0/$(TOP).gds $(HANDOFF_DIR)/b0/$(TOP).gds --report $@ \
 	  > $(HANDOFF_WORK)/b0/xor.log 2>&1 || { tail -20 $(HANDOFF_WORK)/b0/xor.log; exit 1; }; \
 	tail -5 $(HANDOFF_WORK)/b0/xor.log; \
 	echo "make: XOR of b0 against a0 took $$(( $$(date +%s) - start )) s, log $(HANDOFF_WORK)/b0/xor.log"

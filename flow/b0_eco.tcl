@@ -228,6 +228,12 @@ set sticky   [[$sticky_flop findITerm Q] getNet]
 set meta     [[$meta_flop findITerm Q] getNet]
 set synced   [[$sync_flop findITerm Q] getNet]
 
+# Name the flip-flop outputs after the change, so that the spare report
+# can tell which change each flop serves
+foreach {net name} [list $row_flag row_flag $sticky state $meta meta $synced synced] {
+  $net rename b0_sticky_$name
+}
+
 # Row flag: take the centre row's flag at the delayed line start
 set start_n   [gate sticky line_start_n inv_1 [list $line_start]]
 set take_new  [gate sticky take_new_n nand2_1 [list $line_start $centre_row]]
