@@ -172,6 +172,15 @@ def merge_frame(long, short, config=None, guide_bits=GUIDE_BITS):
     return out, trace
 
 
+# Slope saturation of a frame, STATUS bit 8 in B0
+
+def slope_saturated(long, short, config=None, guide_bits=GUIDE_BITS):
+    # Only windows centred on a pixel of the frame count. The block also forms
+    # windows beyond each edge, and the trace holds none of them.
+    _, trace = merge_frame(long, short, config, guide_bits)
+    return bool(trace["clamp_sel"].any())
+
+
 # Hex files
 
 def read_words(path):

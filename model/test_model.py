@@ -18,6 +18,7 @@ MUTATIONS = {
     "edge": ('mode="edge"', 'mode="reflect"'),
     "noise_floor": ("(((table[k + 1] - table[k]) * f) >> 8)",
                     "np.trunc((table[k + 1] - table[k]) * f / 256).astype(np.int64)"),
+    "sticky_edges": ('trace["clamp_sel"].any()', 'trace["clamp_sel"][2:-2, 2:-2].any()'),
 }
 
 
@@ -207,6 +208,44 @@ def test_edges():
         check(f"second-pass replication, {rows} lines", got, expected)
 
 
+def spot_frame(rows, spots):
+    long, short = flat_frame(1000, 62, rows)
+    for x, y in spots:
+        long[y, x], short[y, x] = 4095, 256
+    return long, short
+
+
+def outside_clamps(long, short, config, centres):
+    # Form windows centred beyond the frame with its edge replication
+    image = em.guide(long, short, em.GUIDE_BITS)
+    weight = em.weight(long, short, config)
+    found = []
+    for y, x in centres:
+        sums = [window_sum(plane, y, x) for plane in (image, weight, image * image, image * weight)]
+        coef = em.coefficients(*(np.array(v) for v in sums), config.eps, em.GUIDE_BITS)
+        found.append(bool(coef["clamp_sel"]))
+    return found
+
+
+def test_slope_saturated():
+    # At EPS 14000 only the window centred between the two top-row spots clamps
+    config = em.Config(eps=14000)
+    one_window = spot_frame(4, [(100, 0), (104, 0)])
+    _, trace = em.merge_frame(*one_window, config)
+    check("one-window frame clamps", np.argwhere(trace["clamp_sel"]).tolist(), [[0, 102]])
+
+    # spots on the four edges clamp only windows centred outside the frame
+    edges = spot_frame(3, [(0, 1), (em.WIDTH - 1, 1), (300, 0), (900, 2)])
+    centres = ((1, -2), (1, em.WIDTH + 1), (-2, 300), (4, 900))
+    check("edge frame clamps outside", outside_clamps(*edges, config, centres), [True] * 4)
+
+    frames = (flat_frame(3600, 225), one_window, edges)
+    check("sticky bit per frame", [em.slope_saturated(*f, config) for f in frames], [False, True, False])
+
+    # the review window clamps at the default EPS
+    check("sticky bit of the review frame", em.slope_saturated(*review_frame(), em.Config(ratio=1)), True)
+
+
 def test_scene_files():
     for name in SCENES:
         stem = os.path.join(CASES, f"scene_{name}")
@@ -236,7 +275,7 @@ def test_command_line():
 def main():
     for test in (test_weight, test_guide, test_flat, test_saturated, test_review_example,
                  test_float_reference, test_slope_rounding, test_offset_rounding, test_smooth_weight, test_blend,
-                 test_edges, test_scene_files, test_command_line):
+                 test_edges, test_slope_saturated, test_scene_files, test_command_line):
         print(f"-- {test.__name__}")
         test()
     if failures:
