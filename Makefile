@@ -133,6 +133,9 @@ equiv: $(FLOW_OUT)/2_place.odb
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 
+signoff-function-b0: b0-rtl b0-tb
+	signoff run signoff/$(TOP)_b0.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-b0 -j $(THREADS)
+
 # Constraints and taps on the placed layout
 signoff-early: $(FLOW_OUT)/2_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/2_place.def --out build/signoff/ci-early -j $(THREADS)
@@ -141,7 +144,8 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # The test command of the README
-ci: model-test signoff-function place check-floorplan check-floorplan-selftest check-stage-selftest equiv signoff-early
+ci: model-test signoff-function signoff-function-b0 gate-activity gate-activity-b0 gate-activity-selftest \
+    spare-usage-selftest place check-floorplan check-floorplan-selftest check-stage-selftest equiv signoff-early
 	@echo "ci: all checks passed"
 
 # Stages after placement
@@ -215,9 +219,12 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds_merge.py
 signoff:
 	@test "$(FLOW_OUT)" = build/flow || { echo "signoff: reads build/flow, not $(FLOW_OUT)"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) finish
+	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) b0 b0-synth b0-tb
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/a0 -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(TOP)_b0.toml --out build/signoff/b0 -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
 	exit $$status
 
 # Feed points of the IR check from the final layout's TopMetal1 straps
@@ -231,7 +238,7 @@ FORCE:
 
 # Own checks of what sign-off does not measure
 # They read the layout files that exist and never run a flow stage.
-.PHONY: own-checks own-selftests scan-shift-sim scan-shift-sim-selftest reset-xcheck reset-xcheck-selftest \
+.PHONY: own-checks own-checks-b0 gate-activity gate-activity-b0 gate-activity-selftest own-selftests scan-shift-sim scan-shift-sim-selftest reset-xcheck reset-xcheck-selftest \
         spare-check spare-check-selftest outline-check outline-check-selftest \
         clock-check clock-check-selftest idle-power idle-power-selftest
 
@@ -245,12 +252,31 @@ OUTLINE_CHECK = $(PYTHON) scripts/outline_check.py $(addprefix --lef ,$(LEFS))
 CLOCK_CHECK   = $(PNR) scripts/clock_check.tcl
 export CLOCK_SPEF POWER_SPEF
 
-own-checks: scan-shift-sim reset-xcheck spare-check outline-check clock-check idle-power
+own-checks: scan-shift-sim reset-xcheck spare-check outline-check clock-check idle-power gate-activity
 	@echo "own-checks: all passed"
 
 own-selftests: scan-shift-sim-selftest reset-xcheck-selftest spare-check-selftest outline-check-selftest \
-               clock-check-selftest idle-power-selftest
+               clock-check-selftest idle-power-selftest gate-activity-selftest spare-usage-selftest \
+               gds-xor-selftest
 	@echo "own-selftests: all passed"
+
+# The own checks of B0 on its layout, RTL and bench, and its checks against A0
+own-checks-b0: b0-rtl b0-tb
+	$(MAKE) --no-print-directory FLOW_OUT=$(B0_FLOW) RTL_FILES=$(B0_DIR)/rtl/files.f \
+	  scan-shift-sim reset-xcheck outline-check clock-check
+	OUT=build/own_power_b0 RTL_LIST=$(B0_DIR)/rtl/files.f BENCH_DIR=$(B0_DIR)/tb \
+	  scripts/idle_power.sh $(B0_FLOW)/6_final.v $(B0_FLOW)/6_final.def
+	$(MAKE) --no-print-directory gate-activity-b0 b0-spares b0-xor
+	@echo "own-checks-b0: all passed"
+
+gate-activity:
+	scripts/gate_activity.sh $(RTL_FILES) build/own/gate_activity
+
+gate-activity-selftest:
+	scripts/gate_activity_selftest.sh
+
+gate-activity-b0: b0-rtl
+	scripts/gate_activity.sh --b0 $(B0_DIR)/rtl/files.f build/own/gate_activity_b0
 
 scan-shift-sim:
 	scripts/scan_shift_sim.sh $(OWN_NETLIST)
@@ -287,6 +313,20 @@ idle-power:
 
 idle-power-selftest:
 	tests/cases/power_bad/run.sh $(OWN_NETLIST) $(OWN_DEF)
+
+# Worst paths of the final layout from a whole sign-off run, for the run record
+WORST_RUN ?= build/signoff/a0
+.PHONY: worst-paths worst-paths-selftest
+worst-paths: $(FLOW_OUT)/6_final.odb
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "worst-paths: give RUN=rNN and COMMIT=hash"; exit 1; }
+	@mkdir -p build/paths_work
+	PATHS_OUT=build/paths_work/final $(PNR) flow/report_paths.tcl > build/paths_work/final.log 2>&1 \
+	  || { tail -20 build/paths_work/final.log; exit 1; }
+	$(PYTHON) scripts/worst_paths.py $(WORST_RUN) --paths build/paths_work/final --record r10 \
+	  --run $(RUN) --commit $(COMMIT) -o runs/r10_worst_paths.rst
+
+worst-paths-selftest:
+	tests/cases/worst_paths_bad/run.sh $(WORST_RUN) build/paths_work/final
 
 # Revision B0 and the hand-off views
 include b0.mk

@@ -528,9 +528,8 @@ each flush line the root clock starts 5 clocks before the line's first slot
 in horizontal blanking longer than 64 clocks, and so do the unit
 clocks. A frame is accepted at the earliest in clock ``T + 64``.
 
-The coefficient and second-pass gate enables are named nets. B0 ANDs each with
-an OR of that unit's stage valid bits and its incoming valid, so that the two
-units also stop in horizontal blanking.
+In B0 the coefficient and second-pass gates also stop in horizontal
+blanking, as described under Revision B0.
 
 Idle standard-cell power must stay at or below 15% of full-load power, 64
 clocks after the last pixel, measured at the typical corner on the routed
@@ -601,13 +600,19 @@ data has left both units when the counter reaches 48. The counter restarts
 on the next valid pixel, in time for the second pass's first step of the
 line, and ahead of each flush line.
 
-In B0 the coefficient and second-pass clocks therefore have no edges from
-about 49 clocks after a line's last slot until the next line starts. With 16 clocks
-of blanking they never stop within a frame, and with 120 clocks they stop for
-72 clocks a line, against 56 clocks for the root in A0. The enable costs
-three gates (AOI21 and two AND2, or their NAND2, NOR2 and inverter
-equivalents). Its paths start at frame-control registers, which had 7.1 ns
-of slack into the two gates in A0.
+In B0 the coefficient and second-pass clocks therefore have their last
+edge of a line in clock ``L + 49``, where ``L`` is the line's last slot, and
+their first edge of the next line in clock ``S + 2``, where ``S`` is that
+line's first slot. A flush line ``F`` starts them in clock ``F - 5`` like the
+root, and both units have their last edge of a frame in clock ``T + 49``.
+With ``b`` clocks of blanking of 48 or more they stop for ``b - 47`` clocks a
+line, so not at all at the 16 clocks of the workload, and for 73 clocks at
+120, where the root stops for 56.
+
+The enable takes seven spare gates: two NAND2 and an inverter decode the
+counter, and a NAND2 and an inverter AND it into each gate's enable. Its
+paths start at frame-control registers, which had 7.1 ns of slack into the
+two gates in A0.
 
 Slope saturation
 ----------------
@@ -630,8 +635,9 @@ the same clock. The two cannot meet, because the last coefficient of a frame
 is computed at least two line periods and 64 clocks before the next frame can
 be accepted. ``spare_b0_hclk_0`` and ``spare_b0_hclk_1`` on the ungated
 status leaf of ``hclk`` synchronize the bit, and the status read ORs it into
-bit 8 of ``ahb_hrdata`` when ``STATUS`` is read. Change 2 uses 13 gates and
-the four B0 flip-flops.
+bit 8 of ``ahb_hrdata`` when ``STATUS`` is read. Change 2 uses 19 spare
+gates, one of them an inverter that taps ``word_q[2]`` below its fanout
+limit, and the four B0 flip-flops.
 
 Floorplan
 =========
