@@ -2,22 +2,24 @@
 Erft-HDR integration guide
 ===========================
 
-``erft_hdr`` is a flat hard block in IHP SG13G2 with 40,657 placed standard
+``erft_hdr`` is a flat hard block in IHP SG13G2 with 40,647 placed standard
 cells and ten single-port SRAMs. Its outline is 2,935.20 by 1,844.64 um. It runs
 ``clk`` at 106 MHz and its AHB-Lite slave on ``hclk`` at 66 MHz. Signals are
 routed on Metal1 to Metal5 and the supply grid ends on TopMetal1, so you join
 the block from TopMetal2. The ports and the register map are specified in the
 interface description.
 
-The figures in this guide come from the A0 layout of run r08 at commit
-071befe, unless the text names the sign-off of that run instead.
+The figures in this guide come from the release run r15, which built both
+revisions from a clean clone of commit 00ad2a5 and wrote their hand-off
+views. They are those of A0 unless the text names B0.
 
 Views
 =====
 
 ``make handoff-a0`` writes the views of revision A0 into ``build/handoff/a0``
 from the final database. ``make handoff-b0`` does the same for B0 into
-``build/handoff/b0`` and adds the XOR against A0.
+``build/handoff/b0`` and adds the XOR of its base layers against A0
+(``xor_a0.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +53,9 @@ The two SDC files stand alone. All numbers are resolved, nothing is sourced,
 and each port delay names the register clock pin that lies nearest the mean
 clock arrival at all three corners as its ``-reference_pin``. Each file was
 read back alone at each corner with the SPEF of that corner and gave the
-same worst slack as the session that wrote it (functional mode: setup
-+1.025 ns at the slow corner, hold +0.125 ns at the fast corner).
+same worst slack as the session that wrote it. In the functional mode that
+is a setup slack of +1.0285 ns at the slow corner and a hold slack of
++0.1343 ns at the fast corner (B0 +1.0285 ns and +0.1339 ns).
 
 Pins
 ====
@@ -118,7 +121,8 @@ TopMetal1 track grid of 2.28 um.
      - y = 15.12 + 150 k, k = 0 to 12
      - 354
    * - ``VSS``
-     - 28 full-height (y = 14.90 to 1,830.15)
+     - 28 full-height (y = 14.90 to 1,829.74, twelve of them reaching
+       14.49 or 1,830.15)
      - x = 40.22 + 104.88 k, k = 0 to 27
      - y = 90.12 + 150 k, k = 0 to 11
      - 336
@@ -131,9 +135,9 @@ crossing. A coarser pitch or a missing crossing raises the drop, and a finer
 pitch lowers it.
 
 The block is flat, so the whole budget of 3% on each of ``VDD`` and ``VSS`` is
-its share at this level. The sign-off of run r08 found a worst static drop of
-0.065% (0.78 mV) from the feed points to the cells. Its full-load power at the
-typical corner was 69.8 mW, SRAMs included. The drop from your pads to the
+its share at this level. The sign-off of r15 found a worst static drop of
+0.067% (0.81 mV) from the feed points to the cells. Its full-load power at the
+typical corner was 69.9 mW, SRAMs included. The drop from your pads to the
 feed points, TopMetal2 straps and TopVia2 cuts included, is yours. Keep it
 within the chip's budget less the 3% of the block, so that the cells of the
 block stay within the chip's total.
@@ -147,6 +151,14 @@ Drop no via into the block other than TopVia2 onto its supply straps. The
 parasitics of the block were extracted with nothing above TopMetal1, so wide
 signal routes on TopMetal2 over its logic add coupling that the SPEF does not
 hold.
+
+Metal5 is the top signal layer of the block and also holds part of its
+supply grid. Over the logic it carries straps 2 um wide, one every 26.46 um
+with ``VDD`` and ``VSS`` alternating, each midway between two cell rails, and
+further straps cross the SRAMs. All of them are joined to the TopMetal1
+straps. Route no Metal5 over the block, even with a tool that reads the
+abstract without its obstructions, because such a route would cross these
+straps and the block's own wires.
 
 Clocks
 ======
@@ -167,20 +179,20 @@ driver gives.
      - ``hclk`` min (ns)
      - ``hclk`` max (ns)
    * - ``erft_hdr_slow_1p08V_125C.lib``
-     - 1.587
-     - 1.950
-     - 0.652
-     - 0.693
+     - 1.614
+     - 1.940
+     - 0.663
+     - 0.698
    * - ``erft_hdr_typ_1p20V_25C.lib``
-     - 1.006
-     - 1.242
-     - 0.416
-     - 0.445
+     - 1.021
+     - 1.240
+     - 0.419
+     - 0.448
    * - ``erft_hdr_fast_1p32V_m40C.lib``
-     - 0.662
-     - 0.824
-     - 0.281
-     - 0.300
+     - 0.672
+     - 0.829
+     - 0.285
+     - 0.302
 
 Balance your clock tree to these latencies. Where you give the clock pins an
 earlier edge, the port timing below moves with it.
@@ -205,26 +217,26 @@ above. The negative setup times reflect the same latency.
      - ``hclk`` setup (ns)
      - ``hclk`` hold (ns)
    * - slow
-     - 2.646 to 4.466
-     - 1.308 to 3.485
-     - -1.151 to -0.254
-     - 0.764 to 1.476
-     - 0.072 to 1.143
-     - -0.521 to 0.229
+     - 2.589 to 4.736
+     - 1.318 to 3.513
+     - -1.156 to -0.209
+     - 0.732 to 1.486
+     - 0.067 to 1.214
+     - -0.579 to 0.221
    * - typical
-     - 1.677 to 2.839
-     - 0.820 to 2.186
-     - -0.713 to -0.178
-     - 0.514 to 0.915
-     - 0.031 to 0.710
-     - -0.287 to 0.143
+     - 1.641 to 3.018
+     - 0.826 to 2.204
+     - -0.715 to -0.151
+     - 0.496 to 0.923
+     - 0.033 to 0.755
+     - -0.324 to 0.138
    * - fast
-     - 1.120 to 1.875
-     - 0.550 to 1.452
-     - -0.469 to -0.127
-     - 0.351 to 0.589
-     - 0.014 to 0.466
-     - -0.176 to 0.104
+     - 1.096 to 1.991
+     - 0.553 to 1.463
+     - -0.466 to -0.108
+     - 0.337 to 0.593
+     - 0.008 to 0.494
+     - -0.200 to 0.101
 
 On ``clk`` the outputs are ``out_*`` and ``scan_out[13:0]``, 38 in all. On
 ``hclk`` they are ``ahb_hrdata[23:0]``, ``ahb_hreadyout``, ``ahb_hresp`` and
@@ -307,8 +319,8 @@ What the timing model leaves out
   your drivers indexes their tables.
 * Wire RC corners. All models and SPEF files come from the nominal extraction
   (see below). The sign-off of the block timed the slow corner with 12% more and
-  the fast corner with 12% less wire capacitance (322.0 and 253.0 pF against
-  287.5 pF).
+  the fast corner with 12% less wire capacitance (325.5 and 255.8 pF against
+  290.7 pF).
 * Ports that do nothing. ``ahb_htrans[0]`` and ``ahb_hwdata[31:24]`` are not
   read, and ``ahb_hrdata[31:24]`` are constant 0, so none of them has an arc.
 * Power. The models carry no power data.
@@ -326,10 +338,17 @@ therefore the same nominal extraction, named for its corner.
 A0 and B0
 =========
 
-B0 is A0 with two metal-only changes, each of at most 30 spare gates. No
-instance is added, moved or resized, and the pins, outline and supply straps
-stay the same. Take all views of B0 from the B0 hand-off nonetheless,
-because the wires, netlist and timing change.
+B0 is A0 with two metal-only changes. They are built from 26 spare gates, 7
+for the horizontal-blanking gates and 19 for the slope-saturation bit, and
+from the four spare flip-flops kept for B0, two on the frame-control leaf of
+``clk`` and two on the status leaf of ``hclk``. No instance is added,
+removed, moved or resized. The pins, the outline and the supply straps are
+those of A0, and the two abstracts are identical. The XOR of the two layouts
+is empty on all 15 base layers (active, poly, contact, implants, wells,
+buried layer, thick oxide and salicide block), as
+``build/handoff/b0/xor_a0.rpt`` reports. Take all views of B0 from the B0
+hand-off nonetheless, because the wires, netlist, parasitics and timing
+change.
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +356,72 @@ because the wires, netlist and timing change.
    * - Item
      - A0
      - B0
-   * - ``STATUS`` bit 8
+   * - ``STATUS`` bit 8, ``SLOPE_SAT``
      - reads 0
-     - reads the sticky slope-saturation bit
-   * - Coefficient and second-pass clock gates
-     - close outside a frame
-     - also close in horizontal blanking
-   * - XOR against A0 on the active, poly, implant and contact layers
-     -
-     - must be empty, reported by ``make handoff-b0``
+     - reads 1 once a slope has clamped in the current frame, as the
+       interface description gives
+   * - Coefficient and second-pass clocks
+     - stop outside a frame and, with the root clock, in line blanking
+       longer than 64 clocks
+     - also stop in line blanking longer than 47 clocks, for the blanking
+       less 47 clocks of each line
+   * - Placed standard cells
+     - 40,647
+     - 40,647
+   * - Flip-flops, all on the scan chains
+     - 6,150
+     - 6,150
+   * - Worst static IR drop
+     - 0.067% (0.81 mV)
+     - 0.067% (0.81 mV)
+   * - Full-load power at the typical corner
+     - 69.9 mW
+     - 69.9 mW
+
+At the minimum blanking of 16 clocks the new gates of B0 never close inside a
+frame, so B0 saves clock power only where your line blanking is longer than
+47 clocks.
+
+The B0 timing models have the same arcs as A0's. Compared table by table at
+each corner, every arc stays within 1% of its largest table value except
+those below, and the clock latencies stay within 8 ps. The read data is later
+in B0 for two reasons. The status decode of the new bit loads the register
+bank's address and read flip-flops (``u_regs.word_q``, ``u_regs.read_q``),
+which also select the read data, and bit 8 passes through two more gates (an
+inverter and a NAND2) to its output buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc, B0 (A0) at 0 ns and 20 fF
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``ahb_hrdata[8]``, latest clock-to-output
+     - 3.233 (2.858)
+     - 2.035 (1.803)
+     - 1.340 (1.194)
+   * - ``ahb_hrdata[8]``, earliest clock-to-output
+     - 1.792 (1.666)
+     - 1.118 (1.051)
+     - 0.741 (0.696)
+   * - ``ahb_hrdata[23:9]`` and ``[7:0]``, clock-to-output, later by at most
+     - 0.125
+     - 0.079
+     - 0.052
+   * - ``scan_in[11]``, setup against ``clk``
+     - -0.197 (-0.209)
+     - -0.144 (-0.151)
+     - -0.103 (-0.108)
+   * - ``ahb_haddr[2]``, setup against ``hclk``
+     - 0.100 (0.095)
+     - 0.059 (0.056)
+     - 0.021 (0.019)
+
+The setup and hold tables of ``ahb_hsize[2]`` also move by just over 1% at
+the slow and the fast corner, by at most 7 ps. In the port timing table the
+``hclk`` to output ranges of B0 are 1.320 to 3.606 ns (slow), 0.827 to
+2.263 ns (typical) and 0.554 to 1.501 ns (fast). ``scan_in[11]`` sets the
+upper end of the ``clk`` setup range, as given above, and the lower end of
+the ``clk`` hold range, which falls to 0.722, 0.491 and 0.333 ns. Every other
+range of B0 is within 1 ps of A0's.

@@ -390,7 +390,9 @@ after the reset, because it did happen; a reset never creates an event.
 Revision B0
 ===========
 
-B0 differs from A0 at the ports only in ``STATUS`` bit 8, ``SLOPE_SAT``. It
+B0 differs from A0 at the ports only in ``STATUS`` bit 8, ``SLOPE_SAT``,
+and in the timing of the read data, which the timing models of each revision
+give. It
 reads 1 once a slope has clamped in a coefficient that the filter uses in the
 current frame. A coefficient counts exactly when its window is centred on a
 pixel of the frame, so the windows that the block forms above and below the

@@ -8,16 +8,38 @@ erft_hdr,bench_idle_end_ns,462695
 erft_hdr,bench_idle_start_ns,443828
 erft_hdr,bench_latency_clocks,52
 erft_hdr,bench_pixels_per_clock,0.98918
-erft_hdr,cell_area_um2,703617
+erft_hdr,cell_area_um2,703084
 erft_hdr,core_area_um2,5.26989e+06
 erft_hdr,die_area_um2,5.41439e+06
 erft_hdr,excepted_endpoints,2600
 erft_hdr,exceptions,16
-erft_hdr,hold_slack_ns,0.114103
+erft_hdr,hold_slack_ns,0.125026
 erft_hdr,max_delays_ns,34
 erft_hdr,period_ns,9.433
-erft_hdr,power_mw,69.8409
-erft_hdr,setup_slack_ns,0.983253
+erft_hdr,power_mw,69.8911
+erft_hdr,setup_slack_ns,1.02301
 erft_hdr,synth_cells,30804
 erft_hdr,timed_endpoints,28049
-erft_hdr,wire_length_um,2.18163e+06
+erft_hdr,wire_length_um,2.18159e+06
+erft_hdr_b0,bench_busy_end_ns,393364
+erft_hdr_b0,bench_busy_start_ns,345110
+erft_hdr_b0,bench_cycles,49256
+erft_hdr_b0,bench_flush_end_ns,442280
+erft_hdr_b0,bench_flush_start_ns,393526
+erft_hdr_b0,bench_idle_end_ns,462695
+erft_hdr_b0,bench_idle_start_ns,443828
+erft_hdr_b0,bench_latency_clocks,52
+erft_hdr_b0,bench_pixels_per_clock,0.98918
+erft_hdr_b0,cell_area_um2,703084
+erft_hdr_b0,core_area_um2,5.26989e+06
+erft_hdr_b0,die_area_um2,5.41439e+06
+erft_hdr_b0,excepted_endpoints,2604
+erft_hdr_b0,exceptions,16
+erft_hdr_b0,hold_slack_ns,0.125026
+erft_hdr_b0,max_delays_ns,34
+erft_hdr_b0,period_ns,9.433
+erft_hdr_b0,power_mw,69.8947
+erft_hdr_b0,setup_slack_ns,1.02301
+erft_hdr_b0,synth_cells,32093
+erft_hdr_b0,timed_endpoints,28057
+erft_hdr_b0,wire_length_um,2.18889e+06
