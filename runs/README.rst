@@ -103,6 +103,62 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - -
      - ``r09_extra_drc.rst``
 
+   * - r10
+     - worst paths of r12's layout
+     - +1.023
+     - 0.00
+     - +0.125
+     - -
+     - -
+     - -
+     - ``r10_worst_paths.rst``
+   * - r11
+     - GDS with Metal5 straps over the logic
+     - +1.023
+     - 0.00
+     - +0.125
+     - 0 at global route
+     - 0 router markers
+     - 703,084
+     - ``r11_metal5_grid.rst``
+   * - r12
+     - whole sign-off and own checks of r11's layout (A0)
+     - +1.023
+     - 0.00
+     - +0.125
+     - 0 after detailed route
+     - 0
+     - 703,084
+     - ``r12_a0_closure.rst``
+   * - r13
+     - B0 ECO on r12's database, whole B0 sign-off
+     - +1.023
+     - 0.00
+     - +0.125
+     - 0 after detailed route
+     - 0
+     - 703,084
+     - ``r13_b0_eco.rst``
+   * - r14
+     - DRC with the kit's extra rules on the A0 and B0 GDS
+     - -
+     - -
+     - -
+     - -
+     - 0 on both
+     - -
+     - ``r14_extra_drc.rst``
+   * - r15
+     - release 1.0: make signoff of A0 and B0 from a clean clone,
+       own checks, release runs, hand-off views
+     - +1.023
+     - 0.00
+     - +0.125
+     - 0 after detailed route
+     - 0
+     - 703,084
+     - ``r15_release.rst``
+
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
 
