@@ -17,16 +17,17 @@ NETLIST   := $(SYNTH_OUT)/$(TOP).v
 RTL_FILES ?= rtl/files.f
 SDC_FUNC  ?= constraints/erft_hdr_func.sdc
 SDC_SHIFT ?= constraints/erft_hdr_shift.sdc
+FLOW_CONFIG ?= flow/config.tcl
 RTL_LISTED  = $(shell sed -e 's/\#.*//' -e '/^ *\/\//d' -e '/^ *+/d' $(RTL_FILES))
 RTL_SOURCES = $(foreach f,$(RTL_LISTED),$(firstword $(wildcard $(f) $(dir $(RTL_FILES))$(f)) $(f)))
 
-export THREADS GUIDE_BITS PLATFORM_DIR PDK_ROOT RTL_FILES SDC_FUNC SDC_INCLUDE_DIR SYNTH_OUT NETLIST
+export THREADS GUIDE_BITS PLATFORM_DIR PDK_ROOT RTL_FILES SDC_FUNC SDC_INCLUDE_DIR SYNTH_OUT NETLIST FLOW_CONFIG
 export FLOW_BUILD := $(FLOW_OUT)
 
 SYNTH_INPUTS     = $(RTL_FILES) $(RTL_SOURCES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) flow/setup.tcl flow/config.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) flow/setup.tcl $(FLOW_CONFIG) flow/floorplan.tcl \
                    flow/pdn.tcl flow/scan.tcl tools/tools.mk
-PLACE_INPUTS     = $(FLOW_OUT)/1_floorplan.odb $(SDC_FUNC) flow/setup.tcl flow/config.tcl \
+PLACE_INPUTS     = $(FLOW_OUT)/1_floorplan.odb $(SDC_FUNC) flow/setup.tcl $(FLOW_CONFIG) \
                    flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl tools/tools.mk
 
 LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -105,7 +106,7 @@ $(FLOW_OUT)/2_place.png: $(FLOW_OUT)/2_place.odb flow/picture.tcl
 	@echo "picture: $@"
 
 # Floorplan and scan check on the placed DEF
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl $(addprefix --lef ,$(LEFS))
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config $(FLOW_CONFIG) $(addprefix --lef ,$(LEFS))
 
 check-floorplan: $(FLOW_OUT)/2_place.odb
 	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/2_place.def
@@ -151,7 +152,7 @@ ci: model-test signoff-function signoff-function-b0 gate-activity gate-activity-
 # Stages after placement
 .PHONY: cts route eco finish gds signoff power-sources
 
-STAGE_SETUP  = $(SDC_FUNC) flow/corners.tcl flow/config.tcl flow/checks.tcl tools/tools.mk
+STAGE_SETUP  = $(SDC_FUNC) flow/corners.tcl $(FLOW_CONFIG) flow/checks.tcl tools/tools.mk
 CTS_INPUTS   = $(FLOW_OUT)/2_place.odb $(STAGE_SETUP) flow/clock.tcl flow/spares.tcl flow/scan.tcl
 ROUTE_INPUTS = $(FLOW_OUT)/3_cts.odb $(STAGE_SETUP) flow/route.tcl
 ECO_INPUTS   = $(FLOW_OUT)/4_route.odb $(STAGE_SETUP) flow/eco.tcl flow/spares.tcl flow/scan.tcl
@@ -328,8 +329,9 @@ worst-paths: $(FLOW_OUT)/6_final.odb
 worst-paths-selftest:
 	tests/cases/worst_paths_bad/run.sh $(WORST_RUN) build/paths_work/final
 
-# Revision B0 and the hand-off views
+# Revisions B0 and C0 and the hand-off views
 include b0.mk
+include c0.mk
 include handoff.mk
 
 .PHONY: handoff-selftest

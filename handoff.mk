@@ -3,10 +3,13 @@
 HANDOFF_DIR     := build/handoff
 HANDOFF_WORK    := build/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES   := func shift
+SDC_CAPTURE     ?= constraints/erft_hdr_capture.sdc
+HANDOFF_SDC_func    = $(SDC_FUNC)
+HANDOFF_SDC_shift   = $(SDC_SHIFT)
+HANDOFF_SDC_capture = $(SDC_CAPTURE)
 
 .PHONY: handoff
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-c0
 
 # Run one view of the router's hand-off script on a revision and time it
 # $(1) revision, $(2) database folder, $(3) view, $(4) log name, $(5) settings,
@@ -15,7 +18,7 @@ define handoff_run
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	@echo "handoff: $(1) $(4)"
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(2) HANDOFF_VIEW=$(3) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $(5) \
+	FLOW_BUILD=$(2) FLOW_CONFIG=$(HANDOFF_CONFIG_$(1)) HANDOFF_VIEW=$(3) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $(5) \
 	  $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(4).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(4).log; rm -f $(6); exit 1; }; \
 	grep -E '^handoff:' $(HANDOFF_WORK)/$(1)/$(4).log; \
@@ -45,10 +48,11 @@ endef
 # Every view of a revision from its final database
 # The views follow the checksum of the database and never run the flow, so
 # bring the database up to date first where the flow has changed.
-# $(1) revision, $(2) database folder
+# $(1) revision, $(2) database folder, $(3) modes, $(4) flow settings
 define handoff_revision
+HANDOFF_CONFIG_$(1) := $(4)
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .lef .v _pg.v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(3),_$(mode).sdc))
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF_DIR)/$(1)/$(TOP).md5
@@ -56,7 +60,7 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/$(TOP).md5
 	@cd $(HANDOFF_DIR)/$(1) && ls -l $$(notdir $$(HANDOFF_VIEWS_$(1)))
 
 $(HANDOFF_DIR)/$(1)/$(TOP).md5: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_WORK)/$(1)/models.ok \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/readback_$(mode)_$(corner).ok))
+    $(foreach mode,$(3),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/readback_$(mode)_$(corner).ok))
 	@cd $(HANDOFF_DIR)/$(1) && md5sum $$(notdir $$(HANDOFF_VIEWS_$(1))) > $(TOP).md5
 
 $(HANDOFF_WORK)/$(1)/database.md5: FORCE
@@ -73,7 +77,7 @@ $(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_WORK)/$(1)/database.md5 flow/handoff.t
 	$$(call handoff_run,$(1),$(2),abstract,abstract,,$$@)
 
 $(HANDOFF_DIR)/$(1)/$(TOP).v $(HANDOFF_DIR)/$(1)/$(TOP)_pg.v &: $(HANDOFF_WORK)/$(1)/database.md5 \
-    flow/handoff.tcl flow/config.tcl
+    flow/handoff.tcl $(4)
 	$$(call handoff_run,$(1),$(2),netlist,netlist,,$(HANDOFF_DIR)/$(1)/$(TOP)*.v)
 
 # Drop the driving cells for the timing models
@@ -88,12 +92,12 @@ $(HANDOFF_WORK)/$(1)/models.ok: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DI
 	@touch $$@
 
 $$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_corner,$(1),$(2),$$(corner))))
-$$(eval $$(call handoff_mode,$(1),$(2),func,$(SDC_FUNC)))
-$$(eval $$(call handoff_mode,$(1),$(2),shift,$(SDC_SHIFT)))
+$$(foreach mode,$(3),$$(eval $$(call handoff_mode,$(1),$(2),$$(mode),$$(HANDOFF_SDC_$$(mode)))))
 endef
 
-$(eval $(call handoff_revision,a0,build/flow))
-$(eval $(call handoff_revision,b0,build/b0/flow))
+$(eval $(call handoff_revision,a0,build/flow,func shift,flow/config.tcl))
+$(eval $(call handoff_revision,b0,build/b0/flow,func shift,flow/config.tcl))
+$(eval $(call handoff_revision,c0,build/c0/flow,func shift capture,flow/config_c0.tcl))
 
 # XOR of B0 against A0
 $(HANDOFF_DIR)/b0/xor_a0.rpt: $(HANDOFF_DIR)/a0/$(TOP).gds $(HANDOFF_DIR)/b0/$(TOP).gds $(wildcard scripts/gds_xor.py)

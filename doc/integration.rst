@@ -343,10 +343,12 @@ for the horizontal-blanking gates and 19 for the slope-saturation bit, and
 from the four spare flip-flops kept for B0, two on the frame-control leaf of
 ``clk`` and two on the status leaf of ``hclk``. No instance is added,
 removed, moved or resized. The pins, the outline and the supply straps are
-those of A0, and the two abstracts are identical. The XOR of the two layouts
-is empty on all 15 base layers (active, poly, contact, implants, wells,
-buried layer, thick oxide and salicide block), as
-``build/handoff/b0/xor_a0.rpt`` reports. Take all views of B0 from the B0
+those of A0, and the two abstracts are identical. The XOR compares the 15
+base layers of the layer table (active, poly, contact, implants, wells,
+buried layer, thick oxide and salicide block). Five of them hold shapes in
+both layouts (Activ, GatPoly, Cont, pSD and NWell), and all five are equal,
+with no XOR polygon. The other ten are absent from both. The report is
+``build/handoff/b0/xor_a0.rpt``. Take all views of B0 from the B0
 hand-off nonetheless, because the wires, netlist, parasitics and timing
 change.
 

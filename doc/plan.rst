@@ -790,3 +790,197 @@ Nine bits come nearest, so the block is built with 9 (run r01). The count is
 routed block to about 40,500 cells, so the planned size of about 31,000 cells
 stands. Logic cells leave out buffers and tie cells, as the sign-off size
 check counts them.
+
+Revision C0
+===========
+
+C0 is an all-layer derivative that implements B0's function in a die of at
+most 4.40 mm2, 18.7% under A0's 5,414,387 um2. Its RTL is A0's with the B0
+patch applied, synthesized directly, and its testbench is B0's. Every other
+target of this specification holds, except the utilization of about 54%,
+which the die goal replaces. A0 and B0 are left exactly as released.
+
+The figures below come from A0's release layout (run r15) unless a run is
+named. The cut counts are the routed wires, supply nets left out, that cross
+a line through a gap or a channel.
+
+Outline
+-------
+
+The ten SRAMs cover 2,144,408 um2 and A0 holds 703,053 um2 of standard
+cells, 4,925 timing-driven placement buffers and 1,261 hold cells among
+them. C0 keeps the three macro rows, because every macro still faces its
+pins to a channel and the data still flows west to east in the north channel
+and east in the south channel. The middle row sets the width and the two
+channels set the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - C0
+   * - Core
+     - 2,904.48 x 1,814.40 um
+     - 2,636.16 x 1,617.84 um (5,492 sites by 428 rows)
+   * - Die
+     - 2,935.20 x 1,844.64 um, 5,414,387 um2
+     - 2,666.88 x 1,648.08 um, 4,395,231 um2
+   * - Aspect ratio (die)
+     - 1.59:1
+     - 1.62:1
+   * - Utilization at A0's cell area
+     - 54.0%
+     - 66.8%
+   * - North channel, between macro edges
+     - 402.5 um
+     - 340.2 um (90 rows)
+   * - South channel, between macro edges
+     - 402.5 um
+     - 268.3 um (71 rows)
+
+The die leaves 4,769 um2 under the goal. A row or a site column more in each
+direction would still fit, so a later change of the channel heights has
+about one row of room.
+
+Gaps in the middle row
+----------------------
+
+SRAMs block Metal1 to Metal4 and their pins sit on one long edge, so a net
+between the north and south channels can cross the middle row only through a
+gap, on Metal2 and Metal4. With the global router's adjustments (0.65 on
+Metal2, 0.15 on Metal4) and the 0.48 um pitch, a gap offers 2.5 vertical
+tracks per micron. Each gap is sized for its A0 count at half that capacity,
+because the buses enter a gap from a wide fan and leave room for detours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - A0 width
+     - Nets across in A0
+     - What crosses
+     - C0 width
+   * - West edge
+     - 60 um
+     - 24
+     - exposure-delay write bus (``centre_word``)
+     - none, row flush west
+   * - First-pass buffers 0 and 1
+     - 10 um
+     - 38 (95% of its tracks)
+     - exposure-delay write bus (``centre_word``)
+     - 50 um
+   * - Centre
+     - 200 um
+     - 113
+     - configuration, frame control, coefficients
+     - 163.9 um
+   * - Second-pass buffers 0 and 1
+     - 10 um
+     - 22
+     - slope magnitudes to the second pass
+     - 20 um
+   * - East edge
+     - 222 um
+     - 3
+     - control
+     - none, row flush east
+
+The exposure-delay write bus took 62 tracks in A0, split between the west
+gap and the 10 um gap between first-pass buffers 0 and 1, which was full on
+both Metal2 and Metal4 (38 of 41 tracks). Global placement also read its
+tightest area there (118% at (835, 994) um). C0 puts the whole bus through a
+single gap of 50 um between those two buffers, 125 tracks for 62 nets, right
+above the pin edges of the two exposure-delay macros that it feeds. The
+centre gap takes the rest of the width. Its 163.9 um give 410 tracks for 113
+nets and 104 um of rows between the halos for the clock root and the
+crossing logic. The outer rows cross nothing (0 wires across each of their
+10 um gaps in A0), so their gaps stay at 10 um.
+
+Channels
+--------
+
+The channels carry the horizontal buses on Metal3 and Metal5 and hold the
+logic. With the adjustments (0.5 on Metal3, 0.15 on Metal5) and the Metal5
+straps taking 10% of Metal5, a channel offers 3.0 horizontal tracks per
+micron of height. The busiest cut in A0 crossed 414 nets in the north
+channel (at x = 1,250 um, between the first-pass capture rows and the
+coefficient unit) and 266 in the south channel (at x = 2,300 um, into the
+second pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Busiest cut in A0
+     - C0 height
+     - C0 tracks
+     - Share at the A0 count
+     - Cell area in A0
+     - C0 rows for cells
+     - Density at the A0 area
+   * - North, with the free north-east corner
+     - 414 nets
+     - 340.2 um
+     - 1,020
+     - 41%
+     - 471,109 um2
+     - 1,084,000 um2
+     - 43%
+   * - South, with the gap in the south row
+     - 266 nets
+     - 268.3 um
+     - 805
+     - 33%
+     - 218,151 um2
+     - 601,000 um2
+     - 36%
+
+The north channel is the taller one because it holds the first pass, whose
+four 64-bit line buffers face each other across it. Each of them drives a
+64-bit capture row of flip-flops along its pin edge, so 256 capture
+flip-flops and their pair sums sit in the channel's west half, and the
+1,250 um cut is where their partial sums meet the coefficient unit. The
+cells keep a 30 um halo from every macro, as in A0, so the rows for cells are
+the channel height less 60 um. The placement density of 0.62 is well above
+either channel's need.
+
+Pins, grid and clock
+--------------------
+
+Pins keep their sides. The pixel inputs are on the west edge within the
+north channel, the outputs on the east edge within the south channel, the
+clock and core reset on the north edge above the centre gap, the AHB-Lite
+ports, ``hclk`` and ``hresetn`` on the north edge east of them, and the test
+ports on the south edge in the 214 um gap of the south row.
+
+The grid is A0's: Metal1 rails, Metal5 straps of 2 um every 26.46 um
+alternating between VDD and VSS over the logic, Metal5 straps every 20 um
+across the SRAMs, and TopMetal1 straps of 6 um at 104.88 um for each net,
+which are the block's pins. The chip's TopMetal2 straps at 150 um for each
+net cross them in about 270 feed points for each net, against about 370 in
+A0. The drop in A0 was 0.067% and is set by the rails and their stacks, so
+the fewer feed points leave it far below 3%.
+
+The clock root and its gate sit in the centre gap at the middle row's
+height, as in A0. The farthest SRAM clock pin is 1,823 um away along the
+routes (first-pass buffer 2 in the north-west corner), against 1,923 um in
+A0, where the insertion delay was 2.68 ns. The macros' clock pins sit at the
+middle of their pin edges.
+
+Spares and repair
+-----------------
+
+Spares follow A0's two tiers: a small set in every 100 um square of logic
+and full groups on a 200 um grid and in the register bank. The full groups
+for the coefficient and second-pass clock gates are placed beside the gates,
+which are found by their master (the clock gate cell) and by the unit whose
+registers their output clocks, not by instance name. Each must have a full
+group within 100 um.
+
+Timing repair is set from A0's reports, as recorded in the C0 run records.
+Global placement does not keep the buffers of its timing-driven repair,
+because it judges timing under ideal clocks at an early overflow. In A0 it
+read a worst slack of -2.57 ns there and kept 5,048 buffers, though the
+routed block met timing with 1.02 ns to spare.

@@ -66,19 +66,25 @@ put_macro $first_2 0 $north_y R0
 put_macro $first_3 [expr {$wide_w + $pair_gap}] $north_y R0
 
 # Middle row: first-pass 0 and 1 pins up, second-pass 0 and 1 pins down
-set middle_y [expr {($core_height - $macro_h) / 2}]
+# A revision may size each pair gap, the row's height and its east end apart.
+foreach {name default} [list first_pair_gap $pair_gap second_pair_gap $pair_gap \
+    middle_y [expr {($core_height - $macro_h) / 2}] middle_east_gap $macro_halo] {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
 set x $middle_west_gap
 put_macro $first_0 $x $middle_y MX
-set x [expr {$x + $wide_w + $pair_gap}]
+set x [expr {$x + $wide_w + $first_pair_gap}]
 put_macro $first_1 $x $middle_y MX
 set x [expr {$x + $wide_w + $middle_centre_gap}]
 set centre_gap_x [expr {$x - $middle_centre_gap}]
 put_macro $second_0 $x $middle_y R0
-set x [expr {$x + $narrow_w + $pair_gap}]
+set x [expr {$x + $narrow_w + $second_pair_gap}]
 put_macro $second_1 $x $middle_y R0
 set middle_end [expr {$x + $narrow_w}]
-if {$middle_end + $macro_halo > $core_width} {
-  error "floorplan: middle row needs [expr {$middle_end + $macro_halo}] um, core is $core_width um"
+if {$middle_end + $middle_east_gap > $core_width + 0.001} {
+  error "floorplan: middle row needs [expr {$middle_end + $middle_east_gap}] um, core is $core_width um"
 }
 
 # South row: exposure delay flush west, second-pass 2 and 3 flush east, pins up
@@ -117,7 +123,7 @@ foreach iterm [$clk_net getITerms] {
 if {[llength $root_gates] == 1} {
   set root [lindex $root_gates 0]
   set x [expr {$margin_x + round(($centre_gap_x + $middle_centre_gap / 2) / $site_width) * $site_width}]
-  set y [expr {$margin_y + round(($core_height / 2) / $row_height) * $row_height}]
+  set y [expr {$margin_y + round(($middle_y + $macro_h / 2) / $row_height) * $row_height}]
   $root setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $root setPlacementStatus FIRM
   puts "floorplan: root clock gate [$root getName] at ($x, $y)"

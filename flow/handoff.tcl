@@ -9,7 +9,11 @@ set work_dir     $::env(HANDOFF_WORK)
 set view         $::env(HANDOFF_VIEW)
 set top          erft_hdr
 set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
-source $flow_dir/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source $flow_dir/config.tcl
+}
 
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)

@@ -15,7 +15,11 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 
 # Spread the cells, with timing
 puts "place: global placement"
-global_placement -timing_driven -density $place_density
+set place_options {}
+if {[info exists place_keep_resize]} {
+  lappend place_options -keep_resize_below_overflow $place_keep_resize
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 puts "place: global placement done after [elapsed]"
 
 # Add spares, then stitch the chains through them

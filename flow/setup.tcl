@@ -5,7 +5,11 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build_dir    $::env(FLOW_BUILD)
 set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
-source $flow_dir/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source $flow_dir/config.tcl
+}
 
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)

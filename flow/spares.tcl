@@ -104,6 +104,32 @@ proc logic_map {pitch} {
   return $map
 }
 
+# Find the clock gate whose output clocks most of a unit's flops
+proc unit_clock_gate {unit} {
+  set best ""
+  set best_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set count 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[string match $unit.* [[$load getInst] getName]] && [is_scan_flop [$load getInst]]} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $inst
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no clock gate drives flip-flops of $unit"
+  }
+  puts "spares: [$best getName] clocks $best_count flip-flops of $unit"
+  return $best
+}
+
 proc place_spares {} {
   set start_area [cell_area]
   set ::spare_clocks [dict create \
@@ -127,12 +153,22 @@ proc place_spares {} {
   }
 
   # Tier 2 also beside the coefficient and second-pass clock gates, and in the register bank
-  foreach {pattern clock} {*u_coef*u_icg* clk *u_second_pass*u_icg* clk} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        spare_set $::spare_group_cells [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock
-        incr groups
+  if {[info exists ::spare_gate_units]} {
+    foreach {unit clock} $::spare_gate_units {
+      set gate [unit_clock_gate $unit]
+      lassign [$gate getLocation] x y
+      spare_set $::spare_group_cells [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock
+      puts "spares: full group beside [$gate getName], the clock gate of $unit"
+      incr groups
+    }
+  } else {
+    foreach {pattern clock} {*u_coef*u_icg* clk *u_second_pass*u_icg* clk} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          spare_set $::spare_group_cells [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock
+          incr groups
+        }
       }
     }
   }

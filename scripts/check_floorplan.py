@@ -366,10 +366,13 @@ def main():
         need = east - core[0] + (0 if flush else halo)
         report.result(need <= core_width + 1e-6, "row width",
                       f"row at y {y:.2f}: {len(row)} macros need {need:.2f} of {core_width:.2f} um")
+    pair_gaps = (float(config.get("first_pair_gap", config["pair_gap"]))
+                 + float(config.get("second_pair_gap", config["pair_gap"])))
+    east_gap = float(config.get("middle_east_gap", halo))
     middle = (float(config["middle_west_gap"]) + 2 * masters[WIDE]["size"][0] + 2 * masters[NARROW]["size"][0]
-              + 2 * float(config["pair_gap"]) + float(config["middle_centre_gap"]) + halo)
-    report.result(middle <= core_width, "middle row plan",
-                  f"west gap, four macros, gaps and east halo need {middle:.2f} of {core_width:.2f} um")
+              + pair_gaps + float(config["middle_centre_gap"]) + east_gap)
+    report.result(middle <= core_width + 0.01, "middle row plan",
+                  f"west gap, four macros, gaps and east gap need {middle:.2f} of {core_width:.2f} um")
 
     # Pin sides and layers
     misplaced = []

@@ -142,7 +142,11 @@ def main():
         lines += ["", f"{name}: first {min(len(polygons), LISTED_DIFFERENCES)} differences (box in um)"]
         for polygon in polygons[:LISTED_DIFFERENCES]:
             lines.append(f"  {polygon.bbox().to_dtype(dbu)}")
-    verdict = f"FAIL: {len(differing)} of {len(rows)} base layers differ" if differing else "PASS: no base layer differs"
+    drawn = [row for row in rows if row[2] or row[3]]
+    lines += ["", f"{len(drawn)} of {len(rows)} base layers hold shapes ({', '.join(row[0] for row in drawn)}); "
+              f"the other {len(rows) - len(drawn)} are absent from both layouts"]
+    verdict = (f"FAIL: {len(differing)} of {len(drawn)} drawn base layers differ" if differing
+               else f"PASS: all {len(drawn)} drawn base layers are equal")
     lines += ["", verdict]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

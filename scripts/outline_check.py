@@ -15,6 +15,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--aspect", nargs=2, type=float, default=ASPECT_RANGE, metavar=("LOW", "HIGH"))
+    parser.add_argument("--target-utilization", type=float, default=TARGET_UTILIZATION)
+    parser.add_argument("--max-utilization", type=float, default=MAX_UTILIZATION)
+    parser.add_argument("--max-die-area", type=float, help="die area limit in um2")
     args = parser.parse_args()
 
     print(f"outline_check: reading {args.def_file}")
@@ -49,14 +53,21 @@ def main():
     print(f"outline_check: {count} standard cells {cells:,.0f} um2, macros {macros:,.0f} um2, "
           f"fill and decap {spacers:,.0f} um2 not counted")
     failures = 0
-    ok = utilization <= MAX_UTILIZATION
+    ok = utilization <= args.max_utilization
     failures += not ok
-    print(f"outline_check: utilization {utilization:.2f}% (target {TARGET_UTILIZATION:.0f}%, limit {MAX_UTILIZATION:.0f}%) "
-          f"{'ok' if ok else 'OVER LIMIT'}")
-    ok = ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]
+    print(f"outline_check: utilization {utilization:.2f}% (target {args.target_utilization:.0f}%, "
+          f"limit {args.max_utilization:.0f}%) {'ok' if ok else 'OVER LIMIT'}")
+    low, high = args.aspect
+    ok = low <= aspect <= high
     failures += not ok
-    print(f"outline_check: aspect ratio {aspect:.3f}:1 (target {TARGET_ASPECT}:1, range {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}) "
+    print(f"outline_check: aspect ratio {aspect:.3f}:1 (target {TARGET_ASPECT}:1, range {low} to {high}) "
           f"{'ok' if ok else 'OUT OF RANGE'}")
+    if args.max_die_area is not None:
+        die_area = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
+        ok = die_area <= args.max_die_area
+        failures += not ok
+        print(f"outline_check: die area {die_area:,.0f} um2 (limit {args.max_die_area:,.0f} um2) "
+              f"{'ok' if ok else 'OVER LIMIT'}")
     print(f"outline_check: {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 

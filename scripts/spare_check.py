@@ -50,6 +50,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--gate-groups", default="", help="units whose clock gates need a full group nearby, comma separated")
+    parser.add_argument("--group-radius", type=float, default=100.0)
     args = parser.parse_args()
 
     print(f"spare_check: reading {args.def_file}")
@@ -141,8 +143,78 @@ def main():
             print(f"spare_check: FAIL {placed[domain]} {domain} spare flops on the {LEAVES[domain][0]} leaf, B0 needs {needed}")
             failures += 1
 
+    # Full groups beside the clock gates of the named units
+    for unit in filter(None, args.gate_groups.split(",")):
+        gate, flops = unit_gate(unit, layout, lef, pins)
+        if gate is None:
+            print(f"spare_check: FAIL no clock gate clocks flip-flops of {unit}")
+            failures += 1
+            continue
+        near = group_kinds_near(layout, lef, gate, args.group_radius)
+        missing = sorted(set(GROUP_KINDS) - set(near))
+        farthest = max(near.values()) if near and not missing else None
+        print(f"spare_check: {unit} clock gate {gate} ({flops} flip-flops): "
+              + (f"full group within {farthest:.0f} um" if farthest is not None
+                 else f"FAIL no {', '.join(missing)} within {args.group_radius:.0f} um"))
+        failures += farthest is None
+
     print(f"spare_check: {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
+
+
+GROUP_KINDS = ("nand2", "nor2", "inv", "and2", "or2", "mux2", "xor2", "a21oi", "flop")
+
+
+# Find the clock gate whose output reaches most flip-flops of a unit, through the tree's buffers
+def unit_gate(unit, layout, lef, pins):
+    loads = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            loads[net].append((inst, pin))
+    best, best_count = None, 0
+    for name, (master, *_) in layout.components.items():
+        if not GATE_CELLS.match(master):
+            continue
+        count = 0
+        seen = set()
+        stack = [pins.get((name, "GCLK"))]
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads[net]:
+                if inst not in layout.components or inst == name:
+                    continue
+                load_master = layout.components[inst][0]
+                if PASS_CELLS.match(load_master) and pin == "A":
+                    stack.extend(pins.get((inst, out)) for out in lef.masters[load_master]["outputs"])
+                elif FLOP.match(load_master) and pin == "CLK" and inst.startswith(unit + "."):
+                    count += 1
+        if count > best_count:
+            best, best_count = name, count
+    return best, best_count
+
+
+# Nearest spare of each kind around a cell, by centre distance
+def group_kinds_near(layout, lef, cell, radius):
+    def centre(name):
+        master, x, y, _ = layout.components[name]
+        width, height = lef.masters[master]["size"]
+        return x + width / 2, y + height / 2
+    cx, cy = centre(cell)
+    nearest = {}
+    for name, (master, *_) in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        x, y = centre(name)
+        distance = ((x - cx) ** 2 + (y - cy) ** 2) ** 0.5
+        label = kind(master)
+        if label == "group gate":
+            label = re.sub(r"sg13g2_(\w+?)_\d+$", r"\1", master)
+        if distance <= radius and distance < nearest.get(label, float("inf")):
+            nearest[label] = distance
+    return nearest
 
 
 if __name__ == "__main__":
