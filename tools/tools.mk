@@ -24,3 +24,7 @@ XCHECK       = tools/xcheck.sh
 # Clock tree builder options that only this router has: the skew bound keeps
 # the SRAM clocks from arriving far ahead of their capture registers
 CTS_OPTIONS ?= -max_skew 0.4
+
+# Hold repair options of this router for an ECO that leaves ends meeting the
+# target alone (revision C0)
+ECO_HOLD_OPTIONS_C0 ?= -hold_missed_only
