@@ -158,7 +158,7 @@ ROUTE_INPUTS = $(FLOW_OUT)/3_cts.odb $(STAGE_SETUP) flow/route.tcl
 ECO_INPUTS   = $(FLOW_OUT)/4_route.odb $(STAGE_SETUP) flow/eco.tcl flow/spares.tcl flow/scan.tcl
 FINISH_INPUTS = $(FLOW_OUT)/5_eco.odb $(STAGE_SETUP) flow/finish.tcl
 PYTHON_EXE  ?= python3
-export CTS_OPTIONS
+export CTS_OPTIONS ECO_HOLD_OPTIONS
 
 # Run a router stage script, show its progress lines and time it
 # A failed stage loses its database, since some checks come after it is written.

@@ -8,7 +8,7 @@ C0_CONFIG := flow/config_c0.tcl
 C0_THREADS := 6
 
 C0_MAKE = $(MAKE) --no-print-directory THREADS=$(C0_THREADS) FLOW_OUT=$(C0_FLOW) SYNTH_OUT=$(C0_SYNTH) \
-          RTL_FILES=$(B0_DIR)/rtl/files.f FLOW_CONFIG=$(C0_CONFIG)
+          RTL_FILES=$(B0_DIR)/rtl/files.f FLOW_CONFIG=$(C0_CONFIG) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS_C0)"
 
 .PHONY: c0 c0-synth c0-place c0-finish c0-check-floorplan c0-power-sources c0-picture
 

@@ -5,7 +5,7 @@ Design review table
 The plan was reviewed twice before the RTL was written, each time by readers
 who had only the requirements and the plan. The two changes of revision B0
 were reviewed the same way before their design, against A0's plan, RTL and
-layout. Each finding below was worked
+layout, and so was revision C0's floorplan plan before any floorplan run. Each finding below was worked
 through a concrete case. The fix is in the design plan and the interface
 description, and the last column names the run or check that covers it. A
 bench run is named by its plusargs (``test=NAME``).
@@ -242,4 +242,81 @@ Review of revision B0
      - minor
      - Both outcomes are stated in the interface description.
      - ``test=resets`` in the B0 bench
+
+Revision C0 plan review
+=======================
+
+The reviewer had the requirements and the plan's Revision C0 section, A0's
+routed layout and logs, and counted routed wires every 10 um along both
+channels and through each gap of the middle row. The outline figures, the
+track capacities per micron, the gap sizing and the pin ranges checked out.
+The fixes below were made before the first C0 floorplan run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C0-1
+     - The channels were sized on cuts that are not the busiest. A0's
+       busiest cuts carry 560 nets in the north channel (x = 1,130 um) and
+       377 in the south (x = 2,200 um), so the north channel would have been
+       55% full (Metal3 alone 81%), and A0's only overflow edges and its
+       tightest area lie at those spots.
+     - medium
+     - Both channels at half capacity need 624 um, and the first outline had
+       608 um. The centre gap went from 164 to 100 um (113 nets at 45% of
+       its tracks) and the height to the channels: 385.6 um north and
+       264.5 um south, both 48% at the A0 counts.
+     - C0 global route at placement and routing (r18)
+   * - C0-2
+     - The plan described pair sums of facing line buffers. The RTL cuts
+       each 64-bit capture row to 32 bits and sends all four rows and the new
+       pixel through five 5:1 row selects, so both buffer pairs meet in one
+       crossbar, and the 1,250 um cut lies inside the products.
+     - medium
+     - The plan describes the crossbar and sizes the north channel on its
+       busiest cut (C0-1).
+     - C0 global route (r18)
+   * - C0-3
+     - The plan said a row more would still fit. At the first outline a row
+       added 10,081 um2 against 4,769 um2 left.
+     - medium
+     - The plan states that no row fits and that a channel can only grow at
+       the other's cost. The new outline leaves 1,747 um2.
+     - outline check on C0 (``make c0-outline-check``)
+   * - C0-4
+     - Spares follow the logic's footprint, which shrinks from 2.74 to
+       1.76 mm2 of rows, so A0's tiers would give about 1.4 to 2.0% of the
+       cell area against the 2% target.
+     - medium
+     - Full groups are added in the densest 100 um squares until spares
+       reach 2.15% at placement, and the spare check fails below 2%.
+     - ``make c0-spare-check``
+   * - C0-5
+     - The clock root's farthest macro was misstated (1,823 um); exposure
+       delay 0 ties with first-pass buffer 2.
+     - low
+     - Both corner macros are named, with distances taken from the new
+       floorplan (1,838 and 1,713 um).
+     - clock insertion check on C0 (``make own-checks-c0``)
+   * - C0-6
+     - The gap table named the wrong nets: the second-pass gap carries the
+       coefficient unit's own pipeline, which straddles the middle row, and
+       the east end's three nets are its slope bits, which must use that
+       gap once the row is flush east (25 of 50 tracks).
+     - low
+     - Labels corrected; the 20 um gap is sized for 25 nets.
+     - C0 global route (r18)
+   * - C0-7
+     - The south channel was given as 268.3 um (71 rows) where the settings
+       had 268.26 um, and the north rows for cells were undercounted
+       (1,115,079 um2, not 1,084,000).
+     - low
+     - Figures taken from the floorplan's own rows in the new outline.
+     - ``make c0-check-floorplan``
 

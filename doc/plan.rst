@@ -801,18 +801,19 @@ target of this specification holds, except the utilization of about 54%,
 which the die goal replaces. A0 and B0 are left exactly as released.
 
 The figures below come from A0's release layout (run r15) unless a run is
-named. The cut counts are the routed wires, supply nets left out, that cross
-a line through a gap or a channel.
+named. A cut count is the number of routed nets, supply nets left out, whose
+wires cross a line through a gap or a channel. The busiest cut of a channel
+is the largest count along it, taken every 10 um.
 
 Outline
 -------
 
 The ten SRAMs cover 2,144,408 um2 and A0 holds 703,053 um2 of standard
-cells, 4,925 timing-driven placement buffers and 1,261 hold cells among
-them. C0 keeps the three macro rows, because every macro still faces its
-pins to a channel and the data still flows west to east in the north channel
-and east in the south channel. The middle row sets the width and the two
-channels set the height.
+cells. C0 keeps the three macro rows and their orientations, because every
+macro still faces its pins to a channel and the data still flows west to
+east in the north channel, south through the middle row and east in the
+south channel. The middle row sets the width, the two channels set the
+height, and the die goal leaves no room for more.
 
 .. list-table::
    :header-rows: 1
@@ -822,36 +823,40 @@ channels set the height.
      - C0
    * - Core
      - 2,904.48 x 1,814.40 um
-     - 2,636.16 x 1,617.84 um (5,492 sites by 428 rows)
+     - 2,572.32 x 1,659.42 um (5,359 sites by 439 rows)
    * - Die
      - 2,935.20 x 1,844.64 um, 5,414,387 um2
-     - 2,666.88 x 1,648.08 um, 4,395,231 um2
+     - 2,603.04 x 1,689.66 um, 4,398,253 um2
    * - Aspect ratio (die)
      - 1.59:1
-     - 1.62:1
+     - 1.54:1
    * - Utilization at A0's cell area
      - 54.0%
-     - 66.8%
+     - 66.7%
    * - North channel, between macro edges
      - 402.5 um
-     - 340.2 um (90 rows)
+     - 385.6 um (102 rows)
    * - South channel, between macro edges
      - 402.5 um
-     - 268.3 um (71 rows)
+     - 264.5 um
+   * - Middle row
+     - 60 um west gap, 200 um centre gap, 222 um east of the row
+     - flush west and east, 100.1 um centre gap
 
-The die leaves 4,769 um2 under the goal. A row or a site column more in each
-direction would still fit, so a later change of the channel heights has
-about one row of room.
+The die is 1,747 um2 under the goal. A row more adds 9,839 um2 and does not
+fit, and two site columns (811 um2 each) would, so any later change of a
+channel's height must take its rows from the other channel.
 
 Gaps in the middle row
 ----------------------
 
 SRAMs block Metal1 to Metal4 and their pins sit on one long edge, so a net
-between the north and south channels can cross the middle row only through a
+between the north and south channels crosses the middle row only through a
 gap, on Metal2 and Metal4. With the global router's adjustments (0.65 on
 Metal2, 0.15 on Metal4) and the 0.48 um pitch, a gap offers 2.5 vertical
-tracks per micron. Each gap is sized for its A0 count at half that capacity,
-because the buses enter a gap from a wide fan and leave room for detours.
+tracks per micron. Each gap is sized for its A0 count at no more than half
+that capacity, because a bus enters a gap from a wide fan and needs room for
+detours. A gap narrower than twice the 30 um halo holds no cells.
 
 .. list-table::
    :header-rows: 1
@@ -861,42 +866,52 @@ because the buses enter a gap from a wide fan and leave room for detours.
      - Nets across in A0
      - What crosses
      - C0 width
+     - Share in C0
    * - West edge
      - 60 um
      - 24
-     - exposure-delay write bus (``centre_word``)
+     - exposure-delay write path
      - none, row flush west
+     - -
    * - First-pass buffers 0 and 1
      - 10 um
      - 38 (95% of its tracks)
-     - exposure-delay write bus (``centre_word``)
+     - exposure-delay write path
      - 50 um
+     - 62 of 125 tracks
    * - Centre
      - 200 um
      - 113
      - configuration, frame control, coefficients
-     - 163.9 um
+     - 100.1 um
+     - 113 of 250 tracks
    * - Second-pass buffers 0 and 1
      - 10 um
      - 22
-     - slope magnitudes to the second pass
+     - the coefficient unit's own pipeline
      - 20 um
-   * - East edge
+     - 25 of 50 tracks
+   * - East of the row
      - 222 um
      - 3
-     - control
+     - coefficient slope bits
      - none, row flush east
+     - -
 
-The exposure-delay write bus took 62 tracks in A0, split between the west
-gap and the 10 um gap between first-pass buffers 0 and 1, which was full on
-both Metal2 and Metal4 (38 of 41 tracks). Global placement also read its
-tightest area there (118% at (835, 994) um). C0 puts the whole bus through a
-single gap of 50 um between those two buffers, 125 tracks for 62 nets, right
-above the pin edges of the two exposure-delay macros that it feeds. The
-centre gap takes the rest of the width. Its 163.9 um give 410 tracks for 113
-nets and 104 um of rows between the halos for the clock root and the
-crossing logic. The outer rows cross nothing (0 wires across each of their
-10 um gaps in A0), so their gaps stay at 10 um.
+The exposure-delay write path (``centre_word``, 48 bits, with its write and
+first-row strobes, 45 of the 62 nets) was split in A0 between the west gap
+and the 10 um gap between first-pass buffers 0 and 1, which was full on both
+Metal2 and Metal4. Global placement also read its tightest area there (118%
+at (835, 994) um). C0 sends all 62 nets through one 50 um gap between those
+two buffers, right above the pin edges of the two exposure-delay macros that
+they feed. The coefficient unit straddles the middle row east of the centre
+gap: A0 placed its last slope and offset stages in the south channel, so its
+pipeline crosses between second-pass buffers 0 and 1, and the three slope
+bits that used the east end must use that gap in C0. The outer rows cross
+nothing (0 wires across each of their 10 um gaps), so those gaps stay at
+10 um. The centre gap gets the rest of the width after both channels were
+sized, and its 100.1 um leave 40 um of rows between the halos for the clock
+root.
 
 Channels
 --------
@@ -904,10 +919,19 @@ Channels
 The channels carry the horizontal buses on Metal3 and Metal5 and hold the
 logic. With the adjustments (0.5 on Metal3, 0.15 on Metal5) and the Metal5
 straps taking 10% of Metal5, a channel offers 3.0 horizontal tracks per
-micron of height. The busiest cut in A0 crossed 414 nets in the north
-channel (at x = 1,250 um, between the first-pass capture rows and the
-coefficient unit) and 266 in the south channel (at x = 2,300 um, into the
-second pass).
+micron of height.
+
+The first pass sets the north channel's load. Each of its four 64-bit line
+buffers drives a capture row of 64 flip-flops along its pin edge, and each
+row is cut to the 32 bits of the current pixel pair. All four rows and the
+new pixel then meet in five 5:1 row selects, one for each window row, which
+also give the 48-bit write word of the exposure delay. The products and pair
+sums follow, and only 72 bits of box sums and a valid bit reach the
+coefficient unit. In A0 the capture rows spread over x = 336 to 1,284 um,
+the row selects over 534 to 954 um and the products and pair sums over 1,000
+to 1,365 um, and the channel's busiest cut (560 nets at x = 1,130 um) lies
+in that crossbar. The south channel's busiest cut (377 nets at x = 2,200
+um) lies where the second pass's box sums meet the blend unit.
 
 .. list-table::
    :header-rows: 1
@@ -921,30 +945,29 @@ second pass).
      - C0 rows for cells
      - Density at the A0 area
    * - North, with the free north-east corner
-     - 414 nets
-     - 340.2 um
-     - 1,020
-     - 41%
+     - 560 nets
+     - 385.6 um
+     - 1,157
+     - 48%
      - 471,109 um2
-     - 1,084,000 um2
-     - 43%
+     - 1,190,626 um2
+     - 40%
    * - South, with the gap in the south row
-     - 266 nets
-     - 268.3 um
-     - 805
-     - 33%
+     - 377 nets
+     - 264.5 um
+     - 793
+     - 48%
      - 218,151 um2
-     - 601,000 um2
-     - 36%
+     - 559,015 um2
+     - 39%
 
-The north channel is the taller one because it holds the first pass, whose
-four 64-bit line buffers face each other across it. Each of them drives a
-64-bit capture row of flip-flops along its pin edge, so 256 capture
-flip-flops and their pair sums sit in the channel's west half, and the
-1,250 um cut is where their partial sums meet the coefficient unit. The
-cells keep a 30 um halo from every macro, as in A0, so the rows for cells are
-the channel height less 60 um. The placement density of 0.62 is well above
-either channel's need.
+Both channels at half their capacity need 624 um of height. At the width
+that a 164 um centre gap gives, the die goal leaves only 608 um, so the
+centre gap was cut to 100 um, which still holds its 113 nets at under half
+its tracks, and the height went to the channels: 650 um, split in the ratio
+of the two busiest cuts. The rows for cells are those left after the 30 um
+halos, counted in the floorplan, and the placement density of 0.62 is well
+above either channel's need.
 
 Pins, grid and clock
 --------------------
@@ -953,34 +976,67 @@ Pins keep their sides. The pixel inputs are on the west edge within the
 north channel, the outputs on the east edge within the south channel, the
 clock and core reset on the north edge above the centre gap, the AHB-Lite
 ports, ``hclk`` and ``hresetn`` on the north edge east of them, and the test
-ports on the south edge in the 214 um gap of the south row.
+ports on the south edge in the 150 um gap of the south row.
 
 The grid is A0's: Metal1 rails, Metal5 straps of 2 um every 26.46 um
 alternating between VDD and VSS over the logic, Metal5 straps every 20 um
 across the SRAMs, and TopMetal1 straps of 6 um at 104.88 um for each net,
 which are the block's pins. The chip's TopMetal2 straps at 150 um for each
-net cross them in about 270 feed points for each net, against about 370 in
-A0. The drop in A0 was 0.067% and is set by the rails and their stacks, so
-the fewer feed points leave it far below 3%.
+net cross them in 288 feed points on VDD and 279 on VSS, against about 380
+and 350 in A0. The drop in A0 was 0.067% and is set by the rails and their
+stacks, so the fewer feed points leave it far below 3%.
 
 The clock root and its gate sit in the centre gap at the middle row's
-height, as in A0. The farthest SRAM clock pin is 1,823 um away along the
-routes (first-pass buffer 2 in the north-west corner), against 1,923 um in
-A0, where the insertion delay was 2.68 ns. The macros' clock pins sit at the
-middle of their pin edges.
+height, as in A0, at (1,684, 782) um. The farthest SRAM clock pins are those
+of first-pass buffer 2 in the north-west corner (1,838 um along the routes)
+and exposure-delay buffer 0 in the south-west corner (1,713 um), against
+1,923 um in A0, where the insertion delay was 2.68 ns. The macros' clock pins
+sit at the middle of their pin edges.
 
-Spares and repair
------------------
+Spares
+------
 
-Spares follow A0's two tiers: a small set in every 100 um square of logic
-and full groups on a 200 um grid and in the register bank. The full groups
-for the coefficient and second-pass clock gates are placed beside the gates,
-which are found by their master (the clock gate cell) and by the unit whose
-registers their output clocks, not by instance name. Each must have a full
-group within 100 um.
+Spares follow A0's two tiers: a small set in every 100 um square of logic,
+and full groups on a 200 um grid, beside the coefficient and second-pass
+clock gates and in the register bank. The two clock gates are found by
+their master (the clock gate cell) and by the unit whose flip-flops their
+output clocks, not by instance name, and each must have a full group within
+100 um. Both tiers follow the logic's footprint rather than its area, and
+C0's rows cover 1.76 mm2 against A0's 2.75 mm2, so they would reach only
+about 1.4 to 2.0% of the cell area. Full groups are therefore added in the
+densest 100 um squares until the spares reach 2.15% at placement, because
+the tree and repair add about 5% more cells after it. The spare check fails
+below 2%.
 
-Timing repair is set from A0's reports, as recorded in the C0 run records.
-Global placement does not keep the buffers of its timing-driven repair,
-because it judges timing under ideal clocks at an early overflow. In A0 it
-read a worst slack of -2.57 ns there and kept 5,048 buffers, though the
-routed block met timing with 1.02 ns to spare.
+Timing repair
+-------------
+
+The repair margins are set from A0's reports (run r17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - A0
+     - C0
+     - Reason
+   * - Repairs of timing-driven global placement
+     - kept
+     - not kept
+     - 4,656 of A0's 4,925 placement buffers sat on nets that are never timed
+       (``scan_en``, the tie-high reset pins) or on paths with over 2 ns of
+       slack
+   * - Hold margin at the tree and at routing
+     - 0.1 ns
+     - 0.1 ns
+     - the global routes lost 0.05 ns to extraction, and sign-off reads SRAM
+       input hold up to 0.06 ns below the flow
+   * - ECO hold repair
+     - every end to 0.1 ns once one is under 0.08 ns
+     - only ends under 0.08 ns, up to 0.08 ns
+     - 806 of A0's 846 ECO hold cells padded ends that already met 0.1 ns
+   * - Setup margin at routing
+     - 0.05 ns
+     - 0.15 ns
+     - the flow reads register paths up to 0.13 ns better than sign-off
+       (95th percentile)

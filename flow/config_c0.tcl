@@ -3,8 +3,8 @@
 # Outline (core in sites and rows of the kit: 0.48 um by 3.78 um)
 set site_width       0.48
 set row_height       3.78
-set core_width       2636.16
-set core_height      1617.84
+set core_width       2572.32
+set core_height      1659.42
 set margin_x         15.36
 set margin_y         15.12
 
@@ -14,10 +14,10 @@ set pair_gap         10
 set first_pair_gap   50
 set second_pair_gap  20
 set middle_west_gap  0
-set middle_centre_gap 163.92
+set middle_centre_gap 100.08
 set middle_east_gap  0
-# South channel of 71 rows between the south and middle rows
-set middle_y         604.72
+# North channel of 102 rows, the rest south
+set middle_y         600.94
 
 # Utilization targets
 set target_util      67
@@ -50,6 +50,9 @@ set chain_band       60
 set spare_small_pitch 100
 set spare_group_pitch 200
 set spare_gate_units  {u_coef clk u_second_pass clk}
+# Full groups are added in the densest squares until spares reach this share
+# at placement; the tree and repair add about 5% of cells after it
+set spare_min_share   2.15
 
 # Placement
 set place_density    0.62
@@ -64,10 +67,14 @@ set clock_max_skew   0.6
 # Timing repair
 set cts_setup_margin 0.1
 set hold_margin      0.1
-set route_setup_margin 0.05
+# The flow reads register paths up to 0.13 ns better than sign-off (95th percentile in A0)
+set route_setup_margin 0.15
 # The sign-off timer reads hold into the SRAMs about 0.02 ns below the flow's
 # extraction, so the ECO repairs hold once any end is under this.
 set eco_hold_margin  0.08
+# The ECO mends only the ends under its margin, and only up to it; in A0 806 of
+# its 846 hold cells went to ends that already met the full margin
+set eco_hold_target  0.08
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

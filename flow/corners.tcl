@@ -58,9 +58,9 @@ set clock_tree_built 0
 # The shift paths from Q to SI get hold repair in the same pass as the
 # functional ones, at the functional clocks. scan_en stays held for setup
 # repair, which would otherwise rebuild its buffer tree.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -49,7 +49,8 @@ if {$worst_setup >= 0 && $worst_hold >= $eco_hold_margin && $limits == 0} {
 }
 
 # Repair limits, setup and hold on the extracted wires
-# Hold is repaired up to the full margin once any end falls below the ECO's.
+# Hold is repaired up to the full margin once any end falls below the ECO's,
+# or, where a target is set, only the ends below it and only up to it.
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 global_route -start_incremental
 if {$limits > 0} {
@@ -58,7 +59,12 @@ if {$limits > 0} {
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0
 }
-repair_hold $hold_margin
+if {[info exists eco_hold_target]} {
+  set options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+  repair_hold $eco_hold_target {*}$options
+} else {
+  repair_hold $hold_margin
+}
 cover_squares "the ECO"
 global_route -end_incremental
 

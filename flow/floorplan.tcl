@@ -124,6 +124,10 @@ if {[llength $root_gates] == 1} {
   set root [lindex $root_gates 0]
   set x [expr {$margin_x + round(($centre_gap_x + $middle_centre_gap / 2) / $site_width) * $site_width}]
   set y [expr {$margin_y + round(($middle_y + $macro_h / 2) / $row_height) * $row_height}]
+  # Odd rows are flipped
+  if {round(($y - $margin_y) / $row_height) % 2} {
+    $root setOrient MX
+  }
   $root setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $root setPlacementStatus FIRM
   puts "floorplan: root clock gate [$root getName] at ($x, $y)"

@@ -194,6 +194,28 @@ proc place_spares {} {
   b0_flops clk  *u_frame_ctrl*row_q* 2
   b0_flops hclk *u_regs*u_event_sync*sync_q* 2
 
+  # Top up with full groups in the densest 100 um squares
+  # The share falls as the tree and repair add cells, so it is met with room here.
+  if {[info exists ::spare_min_share]} {
+    set squares {}
+    dict for {key entry} [logic_map $::spare_small_pitch] {
+      lappend squares [list [dict get $entry area] $entry]
+    }
+    set added 0
+    foreach square [lsort -real -decreasing -index 0 $squares] {
+      set total [cell_area]
+      if {100.0 * ($total - $start_area) / $total >= $::spare_min_share} {
+        break
+      }
+      set entry [lindex $square 1]
+      set n [dict get $entry n]
+      set clock [expr {[dict get $entry hclk] > [dict get $entry clk] ? "hclk" : "clk"}]
+      spare_set $::spare_group_cells [expr {[dict get $entry sx] / $n}] [expr {[dict get $entry sy] / $n}] $clock
+      incr added
+    }
+    puts "spares: $added full groups added to reach $::spare_min_share%"
+  }
+
   set total [cell_area]
   set spare [expr {$total - $start_area}]
   puts [format "spares: %d cells, %.0f um2, %.2f%% of standard-cell area" \
