@@ -36,7 +36,7 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.le
        $(foreach m,1024x64 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 
 .PHONY: all synth floorplan place picture early-def check-floorplan check-floorplan-selftest \
-        check-stage-selftest equiv signoff-function signoff-early model-test ci clean FORCE
+        check-stage-selftest equiv signoff-function signoff-early signoff-early-c0 model-test ci clean FORCE
 all: place
 
 # Rewrite a stage's stamp only when the checksum of its inputs changes, so
@@ -105,6 +105,16 @@ $(FLOW_OUT)/2_place.png: $(FLOW_OUT)/2_place.odb flow/picture.tcl
 	  || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
 	@echo "picture: $@"
 
+# Congestion estimate of the placed cells after the tree
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_OUT)/3_cts_congestion.png
+
+$(FLOW_OUT)/3_cts_congestion.png: $(FLOW_OUT)/3_cts.odb flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/3_cts.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/congestion_picture.tcl > $(FLOW_OUT)/congestion_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/congestion_picture.log; exit 1; }
+	@echo "picture: $@"
+
 # Floorplan and scan check on the placed DEF
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config $(FLOW_CONFIG) $(addprefix --lef ,$(LEFS))
 
@@ -141,12 +151,16 @@ signoff-function-b0: b0-rtl b0-tb
 signoff-early: $(FLOW_OUT)/2_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/2_place.def --out build/signoff/ci-early -j $(THREADS)
 
+signoff-early-c0: c0-place
+	signoff run signoff/$(TOP)_c0.toml --early build/c0/flow/2_place.def --out build/signoff/ci-early-c0 -j $(THREADS)
+
 model-test:
 	$(PYTHON) model/test_model.py
 
 # The test command of the README
 ci: model-test signoff-function signoff-function-b0 gate-activity gate-activity-b0 gate-activity-selftest \
-    spare-usage-selftest place check-floorplan check-floorplan-selftest check-stage-selftest equiv signoff-early
+    spare-usage-selftest place check-floorplan check-floorplan-selftest check-stage-selftest equiv signoff-early \
+    c0-check-floorplan signoff-early-c0
 	@echo "ci: all checks passed"
 
 # Stages after placement
@@ -221,11 +235,24 @@ signoff:
 	@test "$(FLOW_OUT)" = build/flow || { echo "signoff: reads build/flow, not $(FLOW_OUT)"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) finish
 	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) b0 b0-synth b0-tb
+	$(MAKE) --no-print-directory c0
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/a0 -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/$(TOP)_b0.toml --out build/signoff/b0 -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
+	signoff run signoff/$(TOP)_c0.toml --out build/signoff/c0 -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks-c0 || status=1; \
+	exit $$status
+
+# The release bars of every revision on the layouts that make signoff built
+.PHONY: release-signoff
+release-signoff:
+	@status=0; \
+	for revision in a0 b0 c0; do \
+	  config=signoff/$(TOP)$$( [ $$revision = a0 ] || echo _$$revision ).toml; \
+	  signoff run $$config --release --out build/signoff/$${revision}_release -j $(THREADS) || status=1; \
+	done; \
 	exit $$status
 
 # Feed points of the IR check from the final layout's TopMetal1 straps

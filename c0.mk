@@ -10,7 +10,7 @@ C0_THREADS := 6
 C0_MAKE = $(MAKE) --no-print-directory THREADS=$(C0_THREADS) FLOW_OUT=$(C0_FLOW) SYNTH_OUT=$(C0_SYNTH) \
           RTL_FILES=$(B0_DIR)/rtl/files.f FLOW_CONFIG=$(C0_CONFIG) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS_C0)"
 
-.PHONY: c0 c0-synth c0-place c0-finish c0-check-floorplan c0-power-sources c0-picture
+.PHONY: c0 c0-synth c0-place c0-finish c0-check-floorplan c0-power-sources c0-picture c0-congestion-picture
 
 c0: c0-finish
 
@@ -30,6 +30,9 @@ c0-check-floorplan: c0-place
 c0-picture: c0-place
 	@$(C0_MAKE) picture
 
+c0-congestion-picture: c0-finish
+	@$(C0_MAKE) congestion-picture
+
 # Feed points of the IR check from C0's final TopMetal1 straps
 c0-power-sources: c0-finish
 	$(PYTHON) scripts/power_sources.py $(C0_FLOW)/6_final.def --pitch 150 --core-y 15.12 -o signoff/$(TOP)_c0_sources.toml
@@ -44,7 +47,7 @@ own-checks-c0: b0-rtl b0-tb c0-spare-check c0-outline-check
 	@echo "own-checks-c0: all passed"
 
 c0-spare-check:
-	$(SPARE_CHECK) --def $(C0_FLOW)/6_final.def --gate-groups u_coef,u_second_pass
+	$(SPARE_CHECK) --def $(C0_FLOW)/6_final.def --gate-groups u_coef,u_second_pass --min-share 2.0
 
 # C0's outline: the die goal replaces the 54% utilization, and the aspect band is 1.5 to 1.8
 c0-outline-check:

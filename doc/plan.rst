@@ -856,7 +856,9 @@ gap, on Metal2 and Metal4. With the global router's adjustments (0.65 on
 Metal2, 0.15 on Metal4) and the 0.48 um pitch, a gap offers 2.5 vertical
 tracks per micron. Each gap is sized for its A0 count at no more than half
 that capacity, because a bus enters a gap from a wide fan and needs room for
-detours. A gap narrower than twice the 30 um halo holds no cells.
+detours. A gap narrower than twice the 30 um halo holds no cells. The first
+routed layout moved C0's Metal2 adjustment to 0.6 (r18), which adds 0.1
+track per micron, and the sizing below keeps the figures of 0.65.
 
 .. list-table::
    :header-rows: 1

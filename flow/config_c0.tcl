@@ -77,7 +77,9 @@ set eco_hold_margin  0.08
 set eco_hold_target  0.08
 
 # Routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps a little more capacity than in A0: at 0.65 the narrower channels
+# ended global routing with 11 single-track edges over on Metal2 alone
+set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin   10
 
 # Finishing

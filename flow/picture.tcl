@@ -17,5 +17,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1100 $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1100}] $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

@@ -254,14 +254,41 @@ proc b0_flops_to_leaf {clock pattern} {
   foreach inst [$block getInsts] {
     if {[is_scan_flop $inst] && [string match $pattern [$inst getName]]} {
       set leaf [[$inst findITerm CLK] getNet]
+      set left {}
       foreach flop [$block getInsts] {
         if {[string match spare_b0_${clock}_* [$flop getName]]} {
           set pin [$flop findITerm CLK]
+          if {[$pin getNet] ne $leaf} {
+            lappend left [$pin getNet]
+          }
           $pin disconnect
           $pin connect $leaf
         }
       }
       puts "spares: $clock flops of B0 on [$leaf getName]"
+
+      # Keep the leaf within the fan-out limit
+      # Flops other than synchronizer stages take the places that the spares
+      # left on their former leaves.
+      set sinks [lmap iterm [$leaf getITerms] {
+        expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}
+      }]
+      set over [expr {[llength $sinks] - 8}]
+      foreach iterm $sinks {
+        if {$over <= 0 || [llength $left] == 0} {
+          break
+        }
+        set name [[$iterm getInst] getName]
+        if {[string match spare_b0_* $name] || [string match *_sync.* $name] || ![is_scan_flop [$iterm getInst]]} {
+          continue
+        }
+        set target [lindex $left 0]
+        set left [lrange $left 1 end]
+        $iterm disconnect
+        $iterm connect $target
+        puts "spares: $name moved to [$target getName] to keep [$leaf getName] at 8 sinks"
+        incr over -1
+      }
       return
     }
   }

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gate-groups", default="", help="units whose clock gates need a full group nearby, comma separated")
     parser.add_argument("--group-radius", type=float, default=100.0)
+    parser.add_argument("--min-share", type=float, help="least spare share of the cell area, percent")
     args = parser.parse_args()
 
     print(f"spare_check: reading {args.def_file}")
@@ -75,8 +76,14 @@ def main():
         print("spare_check: FAIL")
         return 1
     print(f"spare_check: {sum(counts.values())} spare cells ({', '.join(f'{n} {k}' for k, n in sorted(counts.items()))})")
-    print(f"spare_check: spare area {spares:,.0f} of {cells:,.0f} um2 = {100 * spares / cells:.2f}% "
-          f"(target {TARGET_SHARE:.0f}%, reported only)")
+    share = 100 * spares / cells
+    if args.min_share is None:
+        print(f"spare_check: spare area {spares:,.0f} of {cells:,.0f} um2 = {share:.2f}% "
+              f"(target {TARGET_SHARE:.0f}%, reported only)")
+    else:
+        print(f"spare_check: spare area {spares:,.0f} of {cells:,.0f} um2 = {share:.2f}% "
+              f"(at least {args.min_share:g}%){'' if share >= args.min_share else ' FAIL under the share'}")
+        failures += share < args.min_share
 
     # Small set in every 100 um square that holds logic
     logic = Counter()
