@@ -1008,7 +1008,9 @@ C0's rows cover 1.76 mm2 against A0's 2.75 mm2, so they would reach only
 about 1.4 to 2.0% of the cell area. Full groups are therefore added in the
 densest 100 um squares until the spares reach 2.15% at placement, because
 the tree and repair add about 5% more cells after it. The spare check fails
-below 2%.
+below 2%. The centre gap's rows reach 4.4 um past x = 1,700 um into a square
+of their own, where no small set found room in three rounds of
+legalization, so that strip is kept free of cells.
 
 Timing repair
 -------------

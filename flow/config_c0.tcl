@@ -49,6 +49,8 @@ set chain_band       60
 # Spare cells
 set spare_small_pitch 100
 set spare_group_pitch 200
+# Narrowest strip of centre-gap rows left in a spare square of its own
+set spare_sliver     10
 set spare_gate_units  {u_coef clk u_second_pass clk}
 # Full groups are added in the densest squares until spares reach this share
 # at placement; the tree and repair add about 5% of cells after it

@@ -135,6 +135,25 @@ if {[llength $root_gates] == 1} {
   puts "floorplan: [llength $root_gates] root clock gates found, none pinned"
 }
 
+# Keep cells out of a sliver of centre-gap rows that crosses into a spare
+# square of its own, where no spare set finds room
+if {[info exists spare_sliver]} {
+  set x1 [expr {$margin_x + $centre_gap_x + $macro_halo}]
+  set x2 [expr {$margin_x + $centre_gap_x + $middle_centre_gap - $macro_halo}]
+  set y1 [expr {$margin_y + $middle_y}]
+  set y2 [expr {$y1 + $macro_h}]
+  for {set edge [expr {ceil($x1 / $spare_small_pitch) * $spare_small_pitch}]} {$edge < $x2} \
+      {set edge [expr {$edge + $spare_small_pitch}]} {
+    if {$x2 - $edge < $spare_sliver} {
+      create_blockage -region [list $edge $y1 $x2 $y2]
+      puts "floorplan: centre-gap rows from x = $edge to $x2 kept free of cells"
+    } elseif {$edge - $x1 < $spare_sliver} {
+      create_blockage -region [list $x1 $y1 $edge $y2]
+      puts "floorplan: centre-gap rows from x = $x1 to $edge kept free of cells"
+    }
+  }
+}
+
 # Channel edges in die coordinates, for the pins
 set north_channel_lo [expr {$margin_y + $middle_y + $macro_h + $macro_halo}]
 set north_channel_hi [expr {$margin_y + $north_y - $macro_halo}]
