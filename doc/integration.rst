@@ -9,9 +9,10 @@ routed on Metal1 to Metal5 and the supply grid ends on TopMetal1, so you join
 the block from TopMetal2. The ports and the register map are specified in the
 interface description.
 
-The figures in this guide come from the release run r15, which built both
-revisions from a clean clone of commit 00ad2a5 and wrote their hand-off
-views. They are those of A0 unless the text names B0.
+The figures in this guide come from the release run r15, which built A0
+and B0 from a clean clone of commit 00ad2a5 and wrote their hand-off
+views. They are those of A0 unless the text names B0. Revision C0, B0's
+function in a smaller outline, has a section of its own at the end.
 
 Views
 =====
@@ -19,7 +20,9 @@ Views
 ``make handoff-a0`` writes the views of revision A0 into ``build/handoff/a0``
 from the final database. ``make handoff-b0`` does the same for B0 into
 ``build/handoff/b0`` and adds the XOR of its base layers against A0
-(``xor_a0.rpt``).
+(``xor_a0.rpt``). ``make handoff-c0`` writes C0's views into
+``build/handoff/c0``, with a stand-alone SDC of the ``capture`` mode
+beside those of ``func`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -427,3 +430,129 @@ the slow and the fast corner, by at most 7 ps. In the port timing table the
 upper end of the ``clk`` setup range, as given above, and the lower end of
 the ``clk`` hold range, which falls to 0.722, 0.491 and 0.333 ns. Every other
 range of B0 is within 1 ps of A0's.
+
+Revision C0
+===========
+
+C0 has B0's function, ports, registers and timing budgets in a smaller
+outline of 2,603.04 by 1,689.66 um (4,398,253 um2, 18.8% under A0). Its
+netlist, wires, parasitics and timing models are its own, so take every view
+from ``build/handoff/c0``. The figures below come from the C0 layout of run
+r19 and its hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B0
+     - C0
+   * - Outline
+     - 2,935.20 x 1,844.64 um
+     - 2,603.04 x 1,689.66 um
+   * - Placed standard cells, fill excluded
+     - 40,647
+     - 40,355
+   * - Flip-flops, all on the scan chains
+     - 6,150
+     - 6,161
+   * - Scan modes with a stand-alone SDC
+     - ``shift``
+     - ``shift`` and ``capture``
+
+The SRAMs keep their rows and orientations. The middle row now runs from
+edge to edge, with a 100 um gap in its middle, so nothing of yours may be
+placed under the block's outline in any case.
+
+Pins of C0
+----------
+
+The pins keep their edges, layers, widths and order. Only their spans
+move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - North
+     - Metal2
+     - 90
+     - x = 1,636.3 to 2,005.9, and the nine unread AHB inputs at 2,416.3 to
+       2,586.7
+   * - South
+     - Metal2
+     - 34
+     - x = 1,624.3 to 1,713.1
+   * - West
+     - Metal3
+     - 28
+     - y = 984.5 to 1,274.3
+   * - East
+     - Metal3
+     - 24
+     - y = 407.0 to 535.1
+
+The clock pins sit on the north edge at x = 1,636.3 um (``clk``) and
+1,900.3 um (``hclk``).
+
+Supply of C0
+------------
+
+The TopMetal1 straps keep A0's width, pitch and x positions from the
+west edge. ``VDD`` has 24 full-height straps at x = 92.66 + 104.88 k,
+k = 0 to 23. ``VSS`` has 25 at x = 40.22 + 104.88 k, k = 0 to 24, and two
+short ones over the centre gap of the middle row at x = 1,647.62 and
+1,686.38 um. With your TopMetal2 straps as for A0 (``VDD`` at y = 15.12 +
+150 k, ``VSS`` half a pitch above), the block has 288 feed points on ``VDD``
+and 279 on ``VSS``. Sign-off of C0 found a worst static drop of 0.062%
+(0.74 mV) with the supply fed only there.
+
+Clocks of C0
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` min (ns)
+     - ``clk`` max (ns)
+     - ``hclk`` min (ns)
+     - ``hclk`` max (ns)
+   * - ``erft_hdr_slow_1p08V_125C.lib``
+     - 1.656
+     - 2.037
+     - 0.519
+     - 0.557
+   * - ``erft_hdr_typ_1p20V_25C.lib``
+     - 1.058
+     - 1.306
+     - 0.333
+     - 0.358
+   * - ``erft_hdr_fast_1p32V_m40C.lib``
+     - 0.713
+     - 0.878
+     - 0.225
+     - 0.242
+
+``clk`` arrives up to 0.1 ns later than in B0 and ``hclk`` about 0.14 ns
+earlier, so balance your trees to C0's own models. The clock-to-output
+ranges are 2.575 to 4.681 ns on ``clk`` and 1.133 to 2.955 ns on ``hclk``
+at the slow corner, and 1.094 to 1.929 ns and 0.476 to 1.222 ns at the fast
+corner.
+
+Scan capture
+------------
+
+C0 is signed off in a third mode, ``capture``, which the stand-alone
+``erft_hdr_capture.sdc`` describes: both clock pins at 40 ns from your
+tester, ``test_mode`` at 1 and ``scan_en`` at 0. Pulse ``clk`` and ``hclk``
+in separate capture cycles. The two trees are not balanced against each
+other, so a pattern that pulses both at once can fail hold on the crossings,
+which the mode does not time. ``rst_n`` reaches every core flip-flop through
+the reset bypass in this mode, so change it only at the port budget of the
+other inputs (0 to 10 ns after the ``clk`` edge), where its recovery and
+removal are timed. A0 and B0 meet the same mode too (r16), though their
+hand-off has no capture SDC.
+

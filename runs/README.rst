@@ -158,6 +158,34 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - 703,084
      - ``r15_release.rst``
+   * - r16
+     - A0 and B0 layouts timed in scan capture mode
+     - +7.487 (capture)
+     - 0.00
+     - +0.125
+     - -
+     - -
+     - 703,084
+     - ``r16_capture_a0_b0.rst``
+   * - r17
+     - A0's repair cells traced to their ends, C0's margins set
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r17_a0_repair_cells.rst``
+   * - r18
+     - C0 floorplan and repair trials to GDS, first C0 sign-off
+     - +1.100
+     - 0.00
+     - +0.069
+     - 4 edges over the adjusted capacity, none short; 0 after detailed
+       route
+     - 0
+     - 706,257
+     - ``r18_c0_floorplan.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
