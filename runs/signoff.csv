@@ -43,3 +43,25 @@ erft_hdr_b0,setup_slack_ns,1.02301
 erft_hdr_b0,synth_cells,32093
 erft_hdr_b0,timed_endpoints,28057
 erft_hdr_b0,wire_length_um,2.18889e+06
+erft_hdr_c0,bench_busy_end_ns,393364
+erft_hdr_c0,bench_busy_start_ns,345110
+erft_hdr_c0,bench_cycles,49256
+erft_hdr_c0,bench_flush_end_ns,442280
+erft_hdr_c0,bench_flush_start_ns,393526
+erft_hdr_c0,bench_idle_end_ns,462695
+erft_hdr_c0,bench_idle_start_ns,443828
+erft_hdr_c0,bench_latency_clocks,52
+erft_hdr_c0,bench_pixels_per_clock,0.98918
+erft_hdr_c0,cell_area_um2,700039
+erft_hdr_c0,core_area_um2,4.26856e+06
+erft_hdr_c0,die_area_um2,4.39825e+06
+erft_hdr_c0,excepted_endpoints,3044
+erft_hdr_c0,exceptions,22
+erft_hdr_c0,hold_slack_ns,0.059548
+erft_hdr_c0,max_delays_ns,34
+erft_hdr_c0,period_ns,9.433
+erft_hdr_c0,power_mw,69.9324
+erft_hdr_c0,setup_slack_ns,0.955869
+erft_hdr_c0,synth_cells,32093
+erft_hdr_c0,timed_endpoints,42151
+erft_hdr_c0,wire_length_um,2.1914e+06
