@@ -186,6 +186,17 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - 706,257
      - ``r18_c0_floorplan.rst``
+   * - r19
+     - C0 closure: whole sign-off in func, shift and capture, own checks,
+       hand-off views
+     - +0.956
+     - 0.00
+     - +0.060
+     - 4 edges over the adjusted capacity, none short; 0 after detailed
+       route
+     - 0
+     - 700,039
+     - ``r19_c0_closure.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
