@@ -82,6 +82,13 @@ with A0's other margins (trials A and B), and then with C0's margins (C):
      - +1.107 ns
      - +0.080 ns
 
+Without its repairs, the placed timing reads worse, because the timing
+repair now happens only at the tree stage. In the final C0 layout (r19)
+the placed worst slack is -4.14 ns under ideal clocks (A0: -0.23 ns), on
+the coefficient unit's divider, the tree stage's repair ends at +0.80 ns,
+and global routing starts at +0.35 ns before its own repair, so detailed
+routing starts with timing met.
+
 Without the placer's buffers, placement's own repair builds the wide trees
 (``scan_en``, the tie nets, the reset bypass) with ``fanout`` and
 ``load_slew`` buffers instead, and the tree stage's setup repair adds 1,425

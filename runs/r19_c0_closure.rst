@@ -7,6 +7,13 @@ r18 outline, Metal2 adjustment 0.6, the centre-gap strip kept free of
 cells) was built with ``make c0`` at 6 threads (DEF md5 67a48bc5...) and
 judged by the whole sign-off, the own checks and the hand-off views.
 
+A whole sign-off run on the layout before the strip fix was stopped after
+its timing checks had passed, when the own spare check found a 100 um
+square at (1,700, 600) um with 21 cells and no inverter of a small set. The
+centre gap's rows reach 4.4 um into that square, and the legalizer moved
+each new set out of the strip in all three rounds. The strip is now kept
+free of cells, and the layout below was built from that.
+
 Whole sign-off
 ==============
 
