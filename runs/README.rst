@@ -197,6 +197,16 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - 700,039
      - ``r19_c0_closure.rst``
+   * - r20
+     - release 1.1: make signoff of A0, B0 and C0 from a clean clone, own
+       checks, release runs, hand-off views; extra DRC rules on C0
+     - +1.023 (A0, B0), +0.956 (C0)
+     - 0.00
+     - +0.125 (A0, B0), +0.060 (C0)
+     - as r15 and r19
+     - 0
+     - 703,084 (A0, B0), 700,039 (C0)
+     - ``r20_release_1_1.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
