@@ -250,13 +250,12 @@ Sources
 
 Slack, start and end of the listed paths and of the enables come from
 sign-off's timing facts
-(``/var/cache/erft_a0_final/build/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
-and
-``/var/cache/erft_a0_final/build/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``),
-which hold the worst path of each endpoint only, so a second path into the
-same endpoint is never listed. Sign-off's path reports (setup.rpt and
-hold.rpt) hold only the five worst paths of each path group, and their cell
-delays include the wire ahead of each cell, so no figure here comes from them.
+(``build/signoff/full/timing/func/slow_1p08V_125C/sta.tsv`` and
+``build/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``), which hold the
+worst path of each endpoint only, so a second path into the same endpoint is
+never listed. Sign-off's path reports (setup.rpt and hold.rpt) hold only the
+five worst paths of each path group, and their cell delays include the wire
+ahead of each cell, so no figure here comes from them.
 
 Cells, net delay and skew come from a router session on the same layout
 (``flow/report_paths.tcl``), which reads the flow's extraction instead of
@@ -278,6 +277,6 @@ runs like a stage script with ``PATHS_OUT`` naming its report folder:
 
 ::
 
-   python3 scripts/worst_paths.py /var/cache/erft_a0_final/build/signoff/full --paths build/paths_work/r12 \
+   python3 scripts/worst_paths.py build/signoff/full --paths build/paths_work/r12 \
        --record r10 --run r12 --commit 095760f \
        -o runs/r10_worst_paths.rst

@@ -2,6 +2,7 @@
 # Worst timing paths of a sign-off run
 
 import argparse
+import os
 import re
 import sys
 from dataclasses import dataclass, field
@@ -401,6 +402,21 @@ def same_layout(run_folder, paths_folder):
 
 # Record text
 
+def build_name(path):
+    """The path from its last folder named build on, such as build/signoff/a0."""
+    parts = Path(os.path.normpath(path)).parts
+    if "build" not in parts:
+        raise ReportError(f"{path} lies in no folder named build, so the record cannot name it by its place in the "
+                          "build folder; give it as build/... or through a copy of a build folder")
+    return Path(*parts[len(parts) - 1 - parts[::-1].index("build"):])
+
+
+def record_names(arguments):
+    if arguments.output.is_absolute():
+        raise ReportError(f"-o {arguments.output} is an absolute path; give the record's path from the project's root")
+    return {"run": build_name(arguments.run_folder), "paths": build_name(arguments.paths), "output": arguments.output}
+
+
 def number_word(count):
     return WORDS[count] if count < len(WORDS) else str(count)
 
@@ -486,10 +502,10 @@ def limit_sentences(rows, side, period, clock):
     return sentences
 
 
-def write_record(arguments, figures):
+def write_record(arguments, figures, names):
     slow, fast = figures["slow"], figures["fast"]
     setup_rows, hold_rows = figures["setup"], figures["hold"]
-    timing = arguments.run_folder / "timing" / MODE
+    timing = names["run"] / "timing" / MODE
     period = slow.periods.get("clk")
     if period is None:
         raise ReportError(f"{slow.folder / 'sta.tsv'} has no clock clk")
@@ -580,9 +596,9 @@ def write_record(arguments, figures):
                   "that the router writes with ``flow/report_paths.tcl``, which runs like a stage script with "
                   "``PATHS_OUT`` naming its report folder:")
     lines += ["::", "",
-              f"   python3 scripts/worst_paths.py {arguments.run_folder} --paths {arguments.paths} \\",
+              f"   python3 scripts/worst_paths.py {names['run']} --paths {names['paths']} \\",
               f"       --record {arguments.record} --run {arguments.run} --commit {arguments.commit} \\",
-              f"       -o {arguments.output}"]
+              f"       -o {names['output']}"]
     return "\n".join(lines).rstrip() + "\n"
 
 
@@ -646,7 +662,7 @@ def gather(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the worst-paths record of a sign-off run.")
-    parser.add_argument("run_folder", type=Path, help="sign-off run folder, such as build/signoff/whole4")
+    parser.add_argument("run_folder", type=Path, help="sign-off run folder in a build folder, such as build/signoff/a0")
     parser.add_argument("--paths", type=Path, required=True, help="report folder of flow/report_paths.tcl")
     parser.add_argument("--record", required=True, help="name of the record, such as r10")
     parser.add_argument("--run", required=True, help="run that built the layout, such as r08")
@@ -655,8 +671,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
+        names = record_names(arguments)
         figures = gather(arguments)
-        record = write_record(arguments, figures)
+        record = write_record(arguments, figures, names)
     except ReportError as error:
         say(str(error))
         say("FAIL")
