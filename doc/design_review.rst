@@ -320,3 +320,49 @@ The fixes below were made before the first C0 floorplan run.
      - Figures taken from the floorplan's own rows in the new outline.
      - ``make c0-check-floorplan``
 
+
+Revision D0 plan review
+=======================
+
+The reviewer had the requirements, the revision's requirements and the
+plan's Revision D0 section, and worked the read and write schedule through
+blanking of 16 to 19 and 120 clocks, flush lines, the first line of a frame,
+held writes of the exposure delay and the clock-gate windows. The capture
+edges, the parity of reads and writes in every buffer, the gate windows,
+the retimed paths and the 8.40 ns budget checked out. The fixes below were
+made before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D0-1
+     - The section had the exposure delay written straight from the first
+       pass's capture row at ``t+8``, when the row already holds word
+       ``w+1``, so word 1 of every line would land at address 0.
+     - high
+     - The first pass loads its write word register at ``t+7``, the last
+       edge at which the row holds word ``w``, and the exposure delay writes
+       from that register at ``t+8``. The section now says so.
+     - the locked testbench at 8.0 ns, every pixel bit-exact (r24)
+   * - D0-2
+     - The assertion that the captured word equals the macro's output in the
+       clock after the read could fail only on a read in that clock, which
+       another assertion already flags, and the timing views give the
+       output arc on every edge, writes included.
+     - medium
+     - The condition now rests on the macro's datasheet (Timing Diagrams),
+       given no read and no write-through in that clock, each asserted. The
+       section states that no simulation checks the silicon.
+     - wrapper assertions in every bench run; ``make sram-read-selftest``
+   * - D0-3
+     - The section gave at least 19 clocks from a line's last read to the
+       next line's first. With 16 clocks of blanking it is 18.
+     - low
+     - Corrected to 18.
+     - the read-after-read assertion in every bench run

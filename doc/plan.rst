@@ -1044,3 +1044,247 @@ The repair margins are set from A0's reports (run r17).
      - 0.15 ns
      - the flow reads register paths up to 0.13 ns better than sign-off
        (95th percentile)
+
+Revision D0
+===========
+
+D0 is the 125 MHz speed grade (``clk`` at 8.0 ns). It implements B0's
+function cycle for cycle at every port, so the latency stays at exactly 52
+clocks after four line periods, and it is a drop-in for C0: the same die,
+macro places, pins and supply straps. ``hclk`` stays at 66 MHz, scan at 25
+MHz, and the port budgets keep their values in nanoseconds. Its RTL is B0's
+with the D0 patch applied, and its testbench is B0's, run with a clock
+period of 8.0 ns. A0, B0 and C0 are left exactly as released.
+
+Times in this section count clock edges from the slot ``t`` in which a
+column's pixel is sampled at the input ports, as in the RTL. Word ``w`` of
+a line holds columns ``2w`` (slot ``t``) and ``2w+1`` (slot ``t+1``).
+
+What limits the clock
+---------------------
+
+C0's routed layout was timed at 8.0 ns with C0's constraints otherwise
+unchanged (run r21). Only setup in the functional mode fails, at the slow
+corner, on 424 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Failing endpoints
+     - Worst slack
+   * - SRAM read capture, first-pass buffers
+     - 256
+     - -0.477 ns
+   * - SRAM read capture, exposure delay
+     - 96
+     - -0.278 ns
+   * - SRAM read capture, second-pass buffers
+     - 57
+     - -0.176 ns
+   * - Frame control's window selects
+     - 9
+     - -0.341 ns
+   * - Running sums of the first pass
+     - 3
+     - -0.313 ns
+   * - Blend product
+     - 2
+     - -0.266 ns
+   * - Weight unit's difference gain
+     - 1
+     - -0.038 ns
+   * - SRAM inputs, divider, ports, clock-gate enables, crossings
+     - 0
+     - -
+
+Hold, recovery and removal, the typical and fast corners and the shift and
+capture modes have no miss. An SRAM read cannot be captured in the next
+clock at 8.0 ns whatever the layout: the macro's clock-to-output is 7.73 ns
+with the late derate at the slow corner, and the capture flip-flop's setup
+(0.37 ns) and the uncertainty (0.3 ns) bring the path to 8.40 ns with no
+wire and no skew.
+
+SRAM reads over two clocks
+--------------------------
+
+Each read in D0 is issued one clock earlier than in C0 and captured two
+clocks after its read edge, so the capture row loads in the same clock as
+before and every later stage keeps its timing. Each SRAM wrapper contains
+its capture row, which loads only in the second clock after a read. The
+macro's output changes only on a read or a write-through (the macro's
+datasheet, RM_IHPSG13_1P_1024x64_c2_bm_bist, Timing Diagrams), so it holds
+its value through the clock after the read whether that clock is idle or
+writes with ``A_REN`` low.
+
+A buffer is read at every even column and written at every odd one, so a
+read one clock earlier falls on the clock of a write. Every write therefore
+moves one clock later, which leaves reads on odd and writes on even edges of
+the count within a line. A word is still read before it is overwritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Read in C0
+     - Read in D0
+     - Capture
+     - Write in C0
+     - Write in D0
+   * - First-pass buffers 0 to 3
+     - ``t+4``
+     - ``t+3``
+     - ``t+5``
+     - ``t+9``
+     - ``t+10``
+   * - Second-pass buffers 0 to 3
+     - ``t+32``
+     - ``t+31``
+     - ``t+33``
+     - ``t+37``
+     - ``t+38``
+   * - Exposure delay 0 and 1
+     - ``t+40``
+     - ``t+39``
+     - ``t+41``
+     - ``t+7``, or ``t+8`` when held
+     - ``t+8``, or ``t+9`` when held
+
+The first pass issues its read from frame control's step registers through
+the column counter, because no earlier copy of the step exists. The read
+enable and the address reach the macros in the clock of the step, with the
+next column held in a register so that only a 2:1 select lies between the
+line-start bit and the address pins. The second pass and the exposure delay
+take the step one stage earlier from their own step delay lines and keep a
+register ahead of the macro. The write paths gain one register stage (78
+flip-flops in the first pass, 46 in the second). The first pass loads the
+exposure delay's write word from its capture row one clock later, at
+``t+7``, the last edge at which the row still holds word ``w``, so the
+exposure delay writes it at ``t+8`` (``t+9`` when held) and gains no
+register.
+
+The first pass's read path starts at frame control's step registers and
+passes the line-start select and the read-enable gates. In C0 (r21) the
+SRAM inputs had at least 2.05 ns to spare at 8.0 ns (the exposure delay's
+write enable), and the first pass's at least 5.2 ns, so the extra logic of a
+2:1 select and two gates leaves them far from the limit.
+
+The schedule holds in every case that the pixel interface allows.
+
+* Line start. The first read of a line is word 0 at ``t+3`` (first pass),
+  which the step of column 0 issues in its own clock. The previous line's
+  last write to the same buffer is at ``t+10`` of column 1,278, at least 11
+  clocks earlier, because a line starts at least 17 slots after the last
+  pixel of the previous one.
+* Line end. The last read is word 639 at column 1,278. The two steps after
+  column 1,279 read nothing, and the next read follows at least 18 clocks
+  later, so no read ever follows a read in the next clock.
+* Frame start. The first lines read buffers that hold earlier rows, as in
+  C0. The window selects do not use them.
+* Blanking. Any blanking of 16 clocks or more keeps the line-end distances
+  above. The unit clocks cover the moved accesses: the first read of a line
+  lies 3 clocks after its slot, where the root clock runs from 1 clock after
+  the slot (and a flush line's from 5 clocks before), and the second pass's
+  last write of a line (``L+39`` for the last slot ``L``) lies before its
+  last needed edge ``L+43``, so B0's horizontal-blanking gates stay as they
+  are.
+* Exposure delay across lines. Its reads of one line run up to 40 clocks
+  into the next line's writes, where the two streams can meet on one macro
+  in any parity. A write that meets a read waits one clock in the holding
+  register, as in C0, so it lands in the clock after a read with ``A_REN``
+  low, and never on a read, because reads come every other clock. A held
+  write never meets a new request, because requests also come every other
+  clock.
+
+Multicycle exceptions
+---------------------
+
+The functional constraints allow two clocks from each macro's clock pin to
+its own capture row (``set_multicycle_path -setup 2``), and keep the hold
+check at the launching edge (``-hold 1``). Nothing else of the macro's
+output is read. The timing views of the macro give its clock-to-output arc
+on every edge, writes included, so the exception rests on the conditions
+below. The assertions sit in the SRAM wrapper, so that every run of the
+testbench checks every macro on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Cover
+   * - The capture row loads only in the second clock after a read
+     - by construction: its load enable is the read delayed by two registers
+       of the wrapper, and the equivalence check keeps that in the netlist
+   * - No read in the clock after a read
+     - assertion: a read with the previous clock's read set is an error
+   * - The output holds through the clock after a read
+     - the datasheet's timing diagrams, given that no read (above) and no
+       write-through (below) falls in that clock. The kit's model behaves so,
+       and no simulation can check the silicon
+   * - No read and write in one clock (no write-through)
+     - assertion: a read with the write set is an error
+
+Other paths
+-----------
+
+The other failing kinds are retimed without moving any result to another
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Change in D0
+   * - Window selects in frame control
+     - The selects are formed over two clocks: the clamped row's two low bits
+       and its match with the newest row first, the select second. The first
+       pass loads them one clock later (at ``control_q[4].first``), still
+       three clocks before its first use. The second pass loads them 27
+       clocks later than that.
+   * - Running sums
+     - The running update and five times the first column are formed side by
+       side, and the line-start bit selects between the two results, so its
+       fan-out no longer lies ahead of the carry-save stage.
+   * - Blend product
+     - The 8 x 21-bit product is split into two 4 x 21-bit partial products
+       at stage 7, which stage 8 adds with the rounding constant.
+   * - Difference gain of the weight unit
+     - Left to synthesis at the 8.0 ns target. If placement still shows it
+       failing, it is split like the blend product.
+
+Synthesis reads D0's constraints, so every path is mapped for 8.0 ns.
+
+Clock tree and hold
+-------------------
+
+C0's clock skew of 0.546 ns (r19) is a reading, not the tree. The own clock
+check read the DEF with parasitics estimated from placement and no routing
+layers set. On the flow's extraction the same tree gives 2.199 ns of
+insertion and 0.399 ns of skew at the slow corner, and 0.173 ns at the fast
+one (r23). The skew is set by the ten SRAM clock pins, which the tree
+builder places one or two cells above their gate's registers, so they
+arrive 0.23 to 0.33 ns ahead of the registers' mean. Among the registers
+alone the skew is 0.173 ns, the west third arrives 0.05 ns later than the
+east third, and no gated branch stands apart.
+
+The lead of the SRAM clocks helps both ends of the SRAM paths. It gives the
+first-pass reads 0.20 to 0.31 ns of setup, and 35 of C0's 40 worst hold ends
+are SRAM data and address inputs, whose margin comes from the macro's hold
+time of 0.389 ns less that lead, so balancing the SRAMs with the registers
+would take them to -0.072 ns. D0 therefore keeps C0's tree: the same root
+gate in the centre gap, leaf clusters of 8, and the builder's skew bound of
+0.4 ns, which is absolute and not scaled with the period. That bound is 5%
+of 8.0 ns, and the own check's limit of 0.6 ns stays. Hold does not depend
+on the period, so D0's hold margins are C0's, and the multicycle exceptions
+keep their hold checks at the launching edge.
+
+D0's own clock check reads the routed extraction of its layout. C0's check
+is left as released, and its figure stands with the note above.
+
+Floorplan and power
+-------------------
+
+D0 keeps C0's floorplan, and a macro moves only where a path report shows
+the need. The patch adds about 300 flip-flops, which raise the utilization
+by about 0.5 points over C0's 66.6%. Dynamic power rises with the clock, to
+about 83 mW at full load from C0's 69.9 mW.
