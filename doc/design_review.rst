@@ -329,8 +329,9 @@ plan's Revision D0 section, and worked the read and write schedule through
 blanking of 16 to 19 and 120 clocks, flush lines, the first line of a frame,
 held writes of the exposure delay and the clock-gate windows. The capture
 edges, the parity of reads and writes in every buffer, the gate windows,
-the retimed paths and the 8.40 ns budget checked out. The fixes below were
-made before the RTL.
+the retimed paths and the 8.40 ns budget checked out. A second reader took the section's clock tree and hold part
+against C0's per-sink clock arrivals (r23). The fixes below were made before
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +367,35 @@ made before the RTL.
      - low
      - Corrected to 18.
      - the read-after-read assertion in every bench run
+   * - D0-4
+     - The section kept the SRAM clocks' lead for the reads' sake, but with
+       two clocks a read gains 7.5 ns and the lead no longer matters, while
+       it costs the now tightest SRAM inputs 0.42 ns, so the tree builder
+       may drop it. Nothing in D0 keeps it.
+     - medium
+     - The read reason is dropped. The SRAM inputs' hold is planned for no
+       lead, and the tree stage records the ten SRAM clock arrivals and the
+       hold cells against C0's.
+     - D0's tree stage and sign-off hold at the fast corner (r25)
+   * - D0-5
+     - The hold argument used the slow corner's lead of 0.23 to 0.33 ns,
+       where hold is checked at the fast corner with about 0.09 ns of lead
+       after the common-path credit.
+     - low
+     - The fast-corner figures are given.
+     - sign-off hold at the fast corner
+   * - D0-6
+     - "D0's hold margins are C0's" fails for the first pass's read enable,
+       which now starts on the ungated branch about 0.1 ns later relative to
+       the macro clock, and for the 124 new write-stage flip-flops.
+     - low
+     - Both are budgeted as new hold ends with the flow's 0.1 ns margin.
+     - sign-off hold at the fast corner
+   * - D0-7
+     - The own clock check would read C0 on the placement estimate (0.546
+       ns) and D0 on the routed extraction, so the two revisions' skews
+       could not be compared and pass or fail would hang on the reading.
+     - medium
+     - Every revision is read both ways in release 1.2, and figures are
+       compared only in the same reading.
+     - the own clock checks of C0 and D0 in the whole run

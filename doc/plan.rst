@@ -1267,19 +1267,34 @@ arrive 0.23 to 0.33 ns ahead of the registers' mean. Among the registers
 alone the skew is 0.173 ns, the west third arrives 0.05 ns later than the
 east third, and no gated branch stands apart.
 
-The lead of the SRAM clocks helps both ends of the SRAM paths. It gives the
-first-pass reads 0.20 to 0.31 ns of setup, and 35 of C0's 40 worst hold ends
-are SRAM data and address inputs, whose margin comes from the macro's hold
-time of 0.389 ns less that lead, so balancing the SRAMs with the registers
-would take them to -0.072 ns. D0 therefore keeps C0's tree: the same root
-gate in the centre gap, leaf clusters of 8, and the builder's skew bound of
-0.4 ns, which is absolute and not scaled with the period. That bound is 5%
-of 8.0 ns, and the own check's limit of 0.6 ns stays. Hold does not depend
-on the period, so D0's hold margins are C0's, and the multicycle exceptions
-keep their hold checks at the launching edge.
+In C0 the lead of the SRAM clocks gave the first-pass reads 0.20 to 0.31 ns
+of setup. In D0 the reads have two clocks, so the lead no longer matters to
+them, and the SRAM inputs become the tightest SRAM paths: the exposure
+delay's write enable keeps about 2.3 ns at 8.0 ns and loses 0.42 ns to the
+lead, so the tree builder may clock the SRAMs later than in C0. D0 keeps
+C0's tree settings (the root gate in the centre gap, leaf clusters of 8, the
+builder's skew bound of 0.4 ns, absolute and not scaled with the period,
+which is 5% of 8.0 ns) and plans the SRAM inputs' hold for no lead at all.
+At the fast corner, where hold is checked, the lead is only about 0.09 ns
+after the common-path credit, and the SRAM data and address inputs need
+about 0.35 ns of path for the macro's hold time of 0.389 ns, which hold
+repair gives them as in C0. Should the SRAMs lose their lead, r23's figures
+put the 35 SRAM hold ends at -0.072 ns before repair, well within what the
+tree stage's and the ECO's hold repair mend.
 
-D0's own clock check reads the routed extraction of its layout. C0's check
-is left as released, and its figure stands with the note above.
+Hold does not depend on the period for register, SRAM and port ends, nor
+for the multicycle pairs, whose hold check stays at the launching edge.
+D0 adds new hold ends: the first pass's read enable and address now start
+at frame control's step registers on the ungated branch, about 0.1 ns later
+than C0's ``read_q`` relative to the macro clock, and the 124 flip-flops of
+the write stages are new ends. Both are budgeted as new ends, with the flow's
+hold margin of 0.1 ns. The tree stage's report records the ten SRAM clock
+arrivals and the hold cells added, against C0's.
+
+The own clock check reads each revision in two ways in release 1.2: as
+released (the DEF with parasitics estimated from placement, against the
+limit of 0.6 ns) and on the routed extraction. Figures of C0 and D0 are
+compared only in the same reading.
 
 Floorplan and power
 -------------------
