@@ -359,6 +359,7 @@ worst-paths-selftest:
 # Revisions B0 and C0 and the hand-off views
 include b0.mk
 include c0.mk
+include d0.mk
 include handoff.mk
 
 .PHONY: handoff-selftest
