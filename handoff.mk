@@ -4,12 +4,11 @@ HANDOFF_DIR     := build/handoff
 HANDOFF_WORK    := build/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SDC_CAPTURE     ?= constraints/erft_hdr_capture.sdc
-HANDOFF_SDC_func    = $(SDC_FUNC)
 HANDOFF_SDC_shift   = $(SDC_SHIFT)
 HANDOFF_SDC_capture = $(SDC_CAPTURE)
 
 .PHONY: handoff
-handoff: handoff-a0 handoff-b0 handoff-c0
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0
 
 # Run one view of the router's hand-off script on a revision and time it
 # $(1) revision, $(2) database folder, $(3) view, $(4) log name, $(5) settings,
@@ -48,7 +47,7 @@ endef
 # Every view of a revision from its final database
 # The views follow the checksum of the database and never run the flow, so
 # bring the database up to date first where the flow has changed.
-# $(1) revision, $(2) database folder, $(3) modes, $(4) flow settings
+# $(1) revision, $(2) database folder, $(3) modes, $(4) flow settings, $(5) functional SDC
 define handoff_revision
 HANDOFF_CONFIG_$(1) := $(4)
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .lef .v _pg.v \
@@ -83,7 +82,7 @@ $(HANDOFF_DIR)/$(1)/$(TOP).v $(HANDOFF_DIR)/$(1)/$(TOP)_pg.v &: $(HANDOFF_WORK)/
 # Drop the driving cells for the timing models
 # A driving cell counts into every arc that starts at its pin, and the chip
 # drives the pins with cells of its own.
-$(HANDOFF_WORK)/$(1)/model.sdc: $(SDC_FUNC)
+$(HANDOFF_WORK)/$(1)/model.sdc: $(5)
 	@mkdir -p $$(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 
@@ -92,12 +91,13 @@ $(HANDOFF_WORK)/$(1)/models.ok: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DI
 	@touch $$@
 
 $$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_corner,$(1),$(2),$$(corner))))
-$$(foreach mode,$(3),$$(eval $$(call handoff_mode,$(1),$(2),$$(mode),$$(HANDOFF_SDC_$$(mode)))))
+$$(foreach mode,$(3),$$(eval $$(call handoff_mode,$(1),$(2),$$(mode),$$(if $$(filter func,$$(mode)),$(5),$$(HANDOFF_SDC_$$(mode))))))
 endef
 
-$(eval $(call handoff_revision,a0,build/flow,func shift,flow/config.tcl))
-$(eval $(call handoff_revision,b0,build/b0/flow,func shift,flow/config.tcl))
-$(eval $(call handoff_revision,c0,build/c0/flow,func shift capture,flow/config_c0.tcl))
+$(eval $(call handoff_revision,a0,build/flow,func shift,flow/config.tcl,$(SDC_FUNC)))
+$(eval $(call handoff_revision,b0,build/b0/flow,func shift,flow/config.tcl,$(SDC_FUNC)))
+$(eval $(call handoff_revision,c0,build/c0/flow,func shift capture,flow/config_c0.tcl,$(SDC_FUNC)))
+$(eval $(call handoff_revision,d0,build/d0/flow,func shift capture,flow/config_d0.tcl,$(D0_SDC_FUNC)))
 
 # XOR of B0 against A0
 $(HANDOFF_DIR)/b0/xor_a0.rpt: $(HANDOFF_DIR)/a0/$(TOP).gds $(HANDOFF_DIR)/b0/$(TOP).gds $(wildcard scripts/gds_xor.py)

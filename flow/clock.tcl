@@ -39,7 +39,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 puts "cts: trees built after [elapsed]"
 
 # Keep B0's spare flops on the leaves of frame control and the status synchronizers
-b0_flops_to_leaf clk *u_frame_ctrl*row_q*
+b0_flops_to_leaf clk u_frame_ctrl.row_q*
 b0_flops_to_leaf hclk *u_regs*u_event_sync*sync_q*
 
 # Time the ports against the built tree

@@ -255,8 +255,9 @@ proc b0_flops_to_leaf {clock pattern} {
     if {[is_scan_flop $inst] && [string match $pattern [$inst getName]]} {
       set leaf [[$inst findITerm CLK] getNet]
       set left {}
+      # Tie cells that repair adds next to a spare flop take its name as a prefix
       foreach flop [$block getInsts] {
-        if {[string match spare_b0_${clock}_* [$flop getName]]} {
+        if {[string match spare_b0_${clock}_* [$flop getName]] && [is_scan_flop $flop]} {
           set pin [$flop findITerm CLK]
           if {[$pin getNet] ne $leaf} {
             lappend left [$pin getNet]
