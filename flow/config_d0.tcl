@@ -57,7 +57,13 @@ set spare_gate_units  {u_coef clk u_second_pass clk}
 set spare_min_share   2.15
 
 # Placement
-set place_density    0.62
+# A lower density than C0's spreads the first pass's row selects, whose
+# cluster at the middle row's north edge overflowed global routing (r26)
+set place_density    0.56
+# Cells are kept from under the TopMetal1 straps in global placement, because
+# every edge left over capacity after global routing lay under one (r26)
+set strap_max_density 10
+set strap_margin     2
 # Global placement judges timing under ideal clocks, so its repairs are not kept
 set place_keep_resize 0
 

@@ -13,6 +13,32 @@ read_db $build_dir/1_floorplan.odb
 load_sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
+# Keep the cell density low under the TopMetal1 straps in global placement
+# Their via stacks down to the rails leave Metal2 to Metal4 only a few tracks,
+# and the cells' pins there overflowed global routing by single tracks. The
+# limits go again before legalization, which the fixed root gate under one
+# strap would fail.
+set strap_blockages {}
+if {[info exists strap_max_density]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set strips 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+        set x1 [expr {double([$wire xMin]) / $dbu - $strap_margin}]
+        set x2 [expr {double([$wire xMax]) / $dbu + $strap_margin}]
+        lappend strap_blockages [create_blockage -region [list $x1 [expr {double([$wire yMin]) / $dbu}] \
+          $x2 [expr {double([$wire yMax]) / $dbu}]] -max_density $strap_max_density]
+        incr strips
+      }
+    }
+  }
+  puts "place: $strips TopMetal1 straps and $strap_margin um each side held to $strap_max_density% cell density"
+}
+
 # Spread the cells, with timing
 puts "place: global placement"
 set place_options {}
@@ -21,6 +47,9 @@ if {[info exists place_keep_resize]} {
 }
 global_placement -timing_driven -density $place_density {*}$place_options
 puts "place: global placement done after [elapsed]"
+foreach blockage $strap_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Add spares, then stitch the chains through them
 place_spares
