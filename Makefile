@@ -36,7 +36,8 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.le
        $(foreach m,1024x64 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 
 .PHONY: all synth floorplan place picture early-def check-floorplan check-floorplan-selftest \
-        check-stage-selftest equiv signoff-function signoff-early signoff-early-c0 model-test ci clean FORCE
+        check-stage-selftest equiv signoff-function signoff-early signoff-early-c0 signoff-function-d0 \
+        signoff-early-d0 model-test ci clean FORCE
 all: place
 
 # Rewrite a stage's stamp only when the checksum of its inputs changes, so
@@ -154,13 +155,19 @@ signoff-early: $(FLOW_OUT)/2_place.odb
 signoff-early-c0: c0-place
 	signoff run signoff/$(TOP)_c0.toml --early build/c0/flow/2_place.def --out build/signoff/ci-early-c0 -j $(THREADS)
 
+signoff-function-d0: d0-rtl b0-tb
+	signoff run signoff/$(TOP)_d0.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-d0 -j $(THREADS)
+
+signoff-early-d0: d0-place
+	signoff run signoff/$(TOP)_d0.toml --early build/d0/flow/2_place.def --out build/signoff/ci-early-d0 -j $(THREADS)
+
 model-test:
 	$(PYTHON) model/test_model.py
 
 # The test command of the README
-ci: model-test signoff-function signoff-function-b0 gate-activity gate-activity-b0 gate-activity-selftest \
-    spare-usage-selftest place check-floorplan check-floorplan-selftest check-stage-selftest equiv signoff-early \
-    c0-check-floorplan signoff-early-c0
+ci: model-test signoff-function signoff-function-b0 signoff-function-d0 gate-activity gate-activity-b0 \
+    gate-activity-d0 gate-activity-selftest spare-usage-selftest sram-read-selftest place check-floorplan \
+    check-floorplan-selftest check-stage-selftest equiv signoff-early d0-check-floorplan signoff-early-d0
 	@echo "ci: all checks passed"
 
 # Stages after placement
@@ -231,28 +238,52 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds_merge.py
 	@grep -E '^gds:' $(FLOW_OUT)/6_final_gds.log
 
 # Whole sign-off on an up-to-date build; it reads the files under build/flow
+# The four revisions' sign-off runs go side by side, each with its own log
+# and output folder. The own checks share work folders, so they run one
+# revision at a time after them.
+REVISIONS       := a0 b0 c0 d0
+SIGNOFF_THREADS ?= 4
+SIGNOFF_CONFIG_a0 := signoff/$(TOP).toml
+SIGNOFF_CONFIG_b0 := signoff/$(TOP)_b0.toml
+SIGNOFF_CONFIG_c0 := signoff/$(TOP)_c0.toml
+SIGNOFF_CONFIG_d0 := signoff/$(TOP)_d0.toml
+
+.PHONY: signoff release-signoff $(addprefix signoff-run-,$(REVISIONS)) $(addprefix release-run-,$(REVISIONS))
 signoff:
 	@test "$(FLOW_OUT)" = build/flow || { echo "signoff: reads build/flow, not $(FLOW_OUT)"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) finish
 	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) b0 b0-synth b0-tb
 	$(MAKE) --no-print-directory c0
+	$(MAKE) --no-print-directory d0
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/a0 -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/$(TOP)_b0.toml --out build/signoff/b0 -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
-	signoff run signoff/$(TOP)_c0.toml --out build/signoff/c0 -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks-c0 || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(REVISIONS)) || status=1; \
+	for revision in $(REVISIONS); do \
+	  case $$revision in a0) target=own-checks;; *) target=own-checks-$$revision;; esac; \
+	  echo "signoff: own checks of $$revision"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-run-,$(REVISIONS)): signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "signoff: $* started, log build/signoff/$*.log"
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_$*) --out build/signoff/$* -j $(SIGNOFF_THREADS) --record \
+	  > build/signoff/$*.log 2>&1 || status=1; \
+	grep -E '^(FAIL|SIGNOFF)|^ +fail ' build/signoff/$*.log; \
 	exit $$status
 
 # The release bars of every revision on the layouts that make signoff built
-.PHONY: release-signoff
 release-signoff:
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix release-run-,$(REVISIONS))
+
+$(addprefix release-run-,$(REVISIONS)): release-run-%:
+	@mkdir -p build/signoff
+	@echo "release: $* started, log build/signoff/$*_release.log"
 	@status=0; \
-	for revision in a0 b0 c0; do \
-	  config=signoff/$(TOP)$$( [ $$revision = a0 ] || echo _$$revision ).toml; \
-	  signoff run $$config --release --out build/signoff/$${revision}_release -j $(THREADS) || status=1; \
-	done; \
+	signoff run $(SIGNOFF_CONFIG_$*) --release --out build/signoff/$*_release -j $(SIGNOFF_THREADS) \
+	  > build/signoff/$*_release.log 2>&1 || status=1; \
+	grep -E '^(FAIL|SIGNOFF)|^ +fail ' build/signoff/$*_release.log; \
 	exit $$status
 
 # Feed points of the IR check from the final layout's TopMetal1 straps

@@ -66,3 +66,26 @@ d0-power-sources: d0-finish
 .PHONY: sram-read-selftest
 sram-read-selftest: d0-rtl
 	tests/cases/sram_read_bad/run.sh tools/sram_read_check.sh
+
+# The own checks of D0 on its layout, with D0's RTL and B0's bench at 8.0 ns
+# The clock check reads the layout as for the other revisions, then on the
+# routed extraction, which sets the figures compared with C0's.
+.PHONY: own-checks-d0 d0-spare-check d0-outline-check gate-activity-d0
+own-checks-d0: d0-rtl b0-tb d0-sdc d0-spare-check d0-outline-check sram-read-selftest
+	@$(D0_MAKE) scan-shift-sim reset-xcheck clock-check
+	@$(D0_MAKE) CLOCK_SPEF=$(D0_FLOW)/6_final.spef clock-check
+	OUT=build/own_power_d0 RTL_LIST=$(D0_DIR)/rtl/files.f BENCH_DIR=$(B0_DIR)/tb PERIOD_NS=8.0 POWER_SDC=$(D0_SDC_FUNC) \
+	  scripts/idle_power.sh $(D0_FLOW)/6_final.v $(D0_FLOW)/6_final.def
+	$(MAKE) --no-print-directory gate-activity-d0
+	@echo "own-checks-d0: all passed"
+
+d0-spare-check:
+	$(SPARE_CHECK) --def $(D0_FLOW)/6_final.def --gate-groups u_coef,u_second_pass --min-share 2.0
+
+# D0 keeps C0's outline and its bounds
+d0-outline-check:
+	$(OUTLINE_CHECK) --def $(D0_FLOW)/6_final.def --aspect 1.5 1.8 --target-utilization 67 \
+	  --max-utilization 70 --max-die-area 4400000
+
+gate-activity-d0: d0-rtl
+	scripts/gate_activity.sh --b0 $(D0_DIR)/rtl/files.f build/own/gate_activity_d0

@@ -11,6 +11,8 @@ out=${OUT:-build/own_power}
 threads=${THREADS:-4}
 rtl_list=${RTL_LIST:-rtl/files.f}
 bench=${BENCH_DIR:-tb}
+period=${PERIOD_NS:-9.433}
+export POWER_SDC=${POWER_SDC:-constraints/erft_hdr_func.sdc}
 lib_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$lib_dir/sg13g2_sram/verilog
 sram_models="$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -18,12 +20,12 @@ fail() { echo "idle_power: $*"; echo "idle_power: FAIL"; exit 1; }
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
 begin=$(date +%s)
 
-for file in "$netlist" "$layout" $spef; do
+for file in "$netlist" "$layout" $spef "$POWER_SDC"; do
   [ -f "$file" ] || fail "no file $file"
 done
 mkdir -p "$out/layout"
 echo "idle_power: netlist $netlist, layout $layout, parasitics ${spef:-estimated}, work in $out"
-echo "idle_power: RTL $rtl_list, bench $bench"
+echo "idle_power: RTL $rtl_list, bench $bench, clk at $period ns, constraints $POWER_SDC"
 
 # Copy the layout files, so that a flow run beside this one cannot change them midway
 cp "$netlist" "$layout" $spef "$out/layout/" || fail "cannot copy the layout files"
@@ -69,7 +71,7 @@ else
     "$bench/models/sg13g2_slgcp_1.v" "$bench/erft_ref_pkg.sv" "$bench/erft_hdr_tb.sv" tests/power_record.cpp
 
   echo "idle_power: workload run of the bench"
-  PORT_RECORD=$out/ports.txt "$out/power_tb/Vpower_tb" +test=workload +seed=1 +period_ns=9.433 > "$out/workload.log" 2>&1 \
+  PORT_RECORD=$out/ports.txt "$out/power_tb/Vpower_tb" +test=workload +seed=1 +period_ns="$period" > "$out/workload.log" 2>&1 \
     || fail "the workload run ended with an error, see $out/workload.log"
   [ "$(grep -v '^- ' "$out/workload.log" | tail -n 1)" = "BENCH PASS" ] || fail "the workload run did not pass, see $out/workload.log"
   echo "idle_power: workload passed, $(wc -l < "$out/ports.txt") port steps recorded"

@@ -18,7 +18,7 @@ if {[file extension $layout] eq ".odb"} {
 } else {
   read_def $layout
 }
-read_sdc constraints/erft_hdr_func.sdc
+read_sdc $::env(POWER_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
