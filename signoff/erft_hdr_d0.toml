@@ -114,7 +114,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 # activity for power: full load inside the workload's frames
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=8.0"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
