@@ -29,6 +29,14 @@ foreach port {scan_en test_mode} {
 }
 detailed_placement
 
+# Find the unit clock gates while their outputs still drive the flops
+set spare_gates {}
+if {[info exists spare_gates_after_tree] && $spare_gates_after_tree} {
+  foreach {unit clock} $spare_gate_units {
+    lappend spare_gates $unit [unit_clock_gate $unit]
+  }
+}
+
 # Build the trees of clk and hclk through the clock gates
 # The Liberty fan-out limit of 8 holds on clock nets too, so the leaf
 # clusters are capped at 8 sinks. CTS_OPTIONS carries the tree builder's own
@@ -41,6 +49,17 @@ puts "cts: trees built after [elapsed]"
 # Keep B0's spare flops on the leaves of frame control and the status synchronizers
 b0_flops_to_leaf clk u_frame_ctrl.row_q*
 b0_flops_to_leaf hclk *u_regs*u_event_sync*sync_q*
+
+# Put a full spare group beside each unit clock gate where the tree builder moved it
+# The groups of placement stay where the gates were; these cells are legalized
+# with the repair below.
+foreach {unit gate} $spare_gates {
+  set x [ord::dbu_to_microns [lindex [$gate getLocation] 0]]
+  set y [ord::dbu_to_microns [lindex [$gate getLocation] 1]]
+  spare_set $spare_group_cells $x $y
+  spare_flop_on_leaf $unit $x $y
+  puts "cts: full spare group beside [$gate getName] at ($x, $y) um"
+}
 
 # Time the ports against the built tree
 set clock_tree_built 1

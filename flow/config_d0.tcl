@@ -52,6 +52,9 @@ set spare_group_pitch 200
 # Narrowest strip of centre-gap rows left in a spare square of its own
 set spare_sliver     10
 set spare_gate_units  {u_coef clk u_second_pass clk}
+# The tree builder moves the unit clock gates up to 800 um from where placement
+# put their full groups, so the tree stage puts a group of gates beside them again
+set spare_gates_after_tree 1
 # Full groups are added in the densest squares until spares reach this share
 # at placement; the tree and repair add about 5% of cells after it
 set spare_min_share   2.15

@@ -71,6 +71,41 @@ proc spare_set {cells x y {clock ""}} {
   }
 }
 
+# Put a spare flop at a point, on the nearest leaf of a unit's flops that has room
+# After the tree is built a new flop must join a leaf, and the Liberty fan-out
+# limit of 8 holds there too. The flop is off the scan chains, its scan data tied.
+proc spare_flop_on_leaf {unit x y} {
+  set leaf ""
+  set nearest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst] || ![string match $unit.* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]]
+    if {$loads >= 8} {
+      continue
+    }
+    lassign [cell_centre $inst] fx fy
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$leaf eq "" || $distance < $nearest} {
+      set leaf $net
+      set nearest $distance
+    }
+  }
+  if {$leaf eq ""} {
+    error "spares: no leaf of $unit has room for a spare flop"
+  }
+  lassign [reference_flop *u_frame_ctrl*] clock_net reset_net
+  set flop [spare_inst $::spare_flop_cell $x $y]
+  [$flop findITerm CLK] connect $leaf
+  [$flop findITerm RESET_B] connect $reset_net
+  [$flop findITerm D] connect [spare_tie $x $y]
+  [$flop findITerm SCD] connect [spare_tie $x $y]
+  [$flop findITerm SCE] connect [port_net scan_en]
+  puts "spares: [$flop getName] on [$leaf getName], [format %.0f $nearest] um from its nearest flop"
+}
+
 # Sum cell area and flop domains on a grid over the placed logic
 proc logic_map {pitch} {
   set map {}
