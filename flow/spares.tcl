@@ -73,7 +73,8 @@ proc spare_set {cells x y {clock ""}} {
 
 # Put a spare flop at a point, on the nearest leaf of a unit's flops that has room
 # After the tree is built a new flop must join a leaf, and the Liberty fan-out
-# limit of 8 holds there too. The flop is off the scan chains, its scan data tied.
+# limit of 8 holds there too. It joins the scan chain after the nearest flop
+# of the unit that has a successor on its chain.
 proc spare_flop_on_leaf {unit x y} {
   set leaf ""
   set nearest 0
@@ -101,9 +102,43 @@ proc spare_flop_on_leaf {unit x y} {
   [$flop findITerm CLK] connect $leaf
   [$flop findITerm RESET_B] connect $reset_net
   [$flop findITerm D] connect [spare_tie $x $y]
-  [$flop findITerm SCD] connect [spare_tie $x $y]
   [$flop findITerm SCE] connect [port_net scan_en]
   puts "spares: [$flop getName] on [$leaf getName], [format %.0f $nearest] um from its nearest flop"
+
+  # Link it into the chain
+  set before ""
+  set after ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst eq $flop || ![is_scan_flop $inst] || ![string match $unit.* [$inst getName]]} {
+      continue
+    }
+    set next ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop [$iterm getInst]]} {
+        set next $iterm
+        break
+      }
+    }
+    if {$next eq ""} {
+      continue
+    }
+    lassign [cell_centre $inst] fx fy
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$before eq "" || $distance < $nearest} {
+      set before $inst
+      set after $next
+      set nearest $distance
+    }
+  }
+  if {$before eq ""} {
+    error "spares: no chain link among the flops of $unit"
+  }
+  set scan_net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_q"]
+  [$flop findITerm Q] connect $scan_net
+  $after disconnect
+  $after connect $scan_net
+  [$flop findITerm SCD] connect [[$before findITerm Q] getNet]
+  puts "spares: [$flop getName] on the chain after [$before getName], before [[$after getInst] getName]"
 }
 
 # Sum cell area and flop domains on a grid over the placed logic
