@@ -89,3 +89,11 @@ d0-outline-check:
 
 gate-activity-d0: d0-rtl
 	scripts/gate_activity.sh --b0 $(D0_DIR)/rtl/files.f build/own/gate_activity_d0
+
+# Pictures of D0's routed layout and of the congestion estimate of its placed cells
+.PHONY: d0-routed-picture
+d0-routed-picture: d0-finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(D0_FLOW)/6_final.def PICTURE_PNG=$(D0_FLOW)/6_final.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(D0_FLOW)/routed_picture.log 2>&1 \
+	  || { tail -20 $(D0_FLOW)/routed_picture.log; exit 1; }
+	@echo "picture: $(D0_FLOW)/6_final.png"

@@ -207,6 +207,63 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - 703,084 (A0, B0), 700,039 (C0)
      - ``r20_release_1_1.rst``
+   * - r21
+     - C0's routed layout timed at D0's 8.0 ns clock
+     - -0.477 (424 ends)
+     - -66.15
+     - +0.060
+     - as r19
+     - -
+     - 700,039
+     - ``r21_d0_evidence.rst``
+   * - r22
+     - synthesis of A0's and B0's RTL again, cell counts by unit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r22_cell_counts.rst``
+   * - r23
+     - clock arrival of every sink of C0's routed tree
+     - -
+     - -
+     - +0.060
+     - -
+     - -
+     - -
+     - ``r23_c0_clock_skew.rst``
+   * - r24
+     - D0's RTL: bench at 8.0 ns, coverage, mutants, synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r24_d0_rtl.rst``
+   * - r25
+     - D0's first layout in C0's outline, whole sign-off (power and IR not
+       run)
+     - +1.297
+     - 0.00
+     - +0.060
+     - 4 edges over the adjusted capacity, none short; 0 after detailed
+       route
+     - 0
+     - 736,452
+     - ``r25_d0_first_layout.rst``
+   * - r26
+     - D0 placement trials judged at global route; spare groups at the
+       unit clock gates after the tree
+     - flow +1.039 to +1.429
+     - 0.00
+     - flow +0.081 to +0.083
+     - 6, 3, 2, then 0 edges
+     - 0
+     - -
+     - ``r26_d0_routability.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
