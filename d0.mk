@@ -69,11 +69,12 @@ sram-read-selftest: d0-rtl
 
 # The own checks of D0 on its layout, with D0's RTL and B0's bench at 8.0 ns
 # The clock check reads the layout as for the other revisions, then on the
-# routed extraction, which sets the figures compared with C0's.
+# routed extraction.
 .PHONY: own-checks-d0 d0-spare-check d0-outline-check gate-activity-d0
 own-checks-d0: d0-rtl b0-tb d0-sdc d0-spare-check d0-outline-check sram-read-selftest
-	@$(D0_MAKE) scan-shift-sim reset-xcheck clock-check
-	@$(D0_MAKE) CLOCK_SPEF=$(D0_FLOW)/6_final.spef clock-check
+	@$(D0_MAKE) scan-shift-sim reset-xcheck
+	@CLOCK_SDC=$(D0_SDC_FUNC) $(D0_MAKE) clock-check
+	@CLOCK_SDC=$(D0_SDC_FUNC) $(D0_MAKE) CLOCK_SPEF=$(D0_FLOW)/6_final.spef clock-check
 	OUT=build/own_power_d0 RTL_LIST=$(D0_DIR)/rtl/files.f BENCH_DIR=$(B0_DIR)/tb PERIOD_NS=8.0 POWER_SDC=$(D0_SDC_FUNC) \
 	  scripts/idle_power.sh $(D0_FLOW)/6_final.v $(D0_FLOW)/6_final.def
 	$(MAKE) --no-print-directory gate-activity-d0

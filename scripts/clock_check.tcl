@@ -40,7 +40,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   puts "clock_check: parasitics from $::env(CLOCK_SPEF)"
   read_spef $::env(CLOCK_SPEF)
 } else {
-  puts "clock_check: parasitics estimated from the placement"
+  # Estimate on the flow's signal layers
+  # A DEF carries no layer range, and without one the estimate read C0's skew
+  # 0.2 ns above the tree stage's and 0.15 ns above the extraction's (r23).
+  puts "clock_check: parasitics estimated from the placement on Metal1 to Metal5"
+  set_routing_layers -signal Metal1-Metal5
   estimate_parasitics -placement
 }
 

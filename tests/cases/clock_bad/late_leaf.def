@@ -7,6 +7,16 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 40000 ) ;
 ROW ROW_0 CoreSite 10080 10080 FS DO 160 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 13860 N DO 160 BY 1 STEP 480 0 ;
+TRACKS X 480 DO 208 STEP 480 LAYER Metal1 ;
+TRACKS Y 420 DO 95 STEP 420 LAYER Metal1 ;
+TRACKS X 480 DO 208 STEP 480 LAYER Metal2 ;
+TRACKS Y 420 DO 95 STEP 420 LAYER Metal2 ;
+TRACKS X 480 DO 208 STEP 480 LAYER Metal3 ;
+TRACKS Y 420 DO 95 STEP 420 LAYER Metal3 ;
+TRACKS X 480 DO 208 STEP 480 LAYER Metal4 ;
+TRACKS Y 420 DO 95 STEP 420 LAYER Metal4 ;
+TRACKS X 480 DO 208 STEP 480 LAYER Metal5 ;
+TRACKS Y 420 DO 95 STEP 420 LAYER Metal5 ;
 COMPONENTS 10 ;
     - u_near sg13g2_sdfrbpq_1 + PLACED ( 10080 10080 ) FS ;
     - u_far sg13g2_sdfrbpq_1 + PLACED ( 60000 10080 ) FS ;
