@@ -26,7 +26,7 @@ export FLOW_BUILD := $(FLOW_OUT)
 
 SYNTH_INPUTS     = $(RTL_FILES) $(RTL_SOURCES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) flow/setup.tcl $(FLOW_CONFIG) flow/floorplan.tcl \
-                   flow/pdn.tcl flow/scan.tcl tools/tools.mk
+                   flow/pdn.tcl flow/scan.tcl flow/pins_c0.tcl tools/tools.mk
 PLACE_INPUTS     = $(FLOW_OUT)/1_floorplan.odb $(SDC_FUNC) flow/setup.tcl $(FLOW_CONFIG) \
                    flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl tools/tools.mk
 
@@ -165,9 +165,12 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # The test command of the README
-ci: model-test signoff-function signoff-function-b0 signoff-function-d0 gate-activity gate-activity-b0 \
-    gate-activity-d0 gate-activity-selftest spare-usage-selftest sram-read-selftest place check-floorplan \
-    check-floorplan-selftest check-stage-selftest equiv signoff-early d0-check-floorplan signoff-early-d0
+# The RTL checks of A0, B0 and D0 run side by side, each with its own folder
+ci: model-test
+	@$(MAKE) --no-print-directory -j 3 signoff-function signoff-function-b0 signoff-function-d0
+	@$(MAKE) --no-print-directory gate-activity gate-activity-b0 gate-activity-d0 gate-activity-selftest \
+	  spare-usage-selftest sram-read-selftest pin-check-selftest place check-floorplan check-floorplan-selftest \
+	  check-stage-selftest equiv signoff-early d0-check-floorplan signoff-early-d0
 	@echo "ci: all checks passed"
 
 # Stages after placement
@@ -316,7 +319,7 @@ own-checks: scan-shift-sim reset-xcheck spare-check outline-check clock-check id
 
 own-selftests: scan-shift-sim-selftest reset-xcheck-selftest spare-check-selftest outline-check-selftest \
                clock-check-selftest idle-power-selftest gate-activity-selftest spare-usage-selftest \
-               gds-xor-selftest
+               gds-xor-selftest sram-read-selftest pin-check-selftest
 	@echo "own-selftests: all passed"
 
 # The own checks of B0 on its layout, RTL and bench, and its checks against A0

@@ -70,8 +70,8 @@ sram-read-selftest: d0-rtl
 # The own checks of D0 on its layout, with D0's RTL and B0's bench at 8.0 ns
 # The clock check reads the layout as for the other revisions, then on the
 # routed extraction.
-.PHONY: own-checks-d0 d0-spare-check d0-outline-check gate-activity-d0
-own-checks-d0: d0-rtl b0-tb d0-sdc d0-spare-check d0-outline-check sram-read-selftest
+.PHONY: own-checks-d0 d0-pin-check d0-pins pin-check-selftest d0-spare-check d0-outline-check gate-activity-d0
+own-checks-d0: d0-rtl b0-tb d0-sdc d0-pin-check d0-spare-check d0-outline-check sram-read-selftest
 	@$(D0_MAKE) scan-shift-sim reset-xcheck
 	@CLOCK_SDC=$(D0_SDC_FUNC) $(D0_MAKE) clock-check
 	@CLOCK_SDC=$(D0_SDC_FUNC) $(D0_MAKE) CLOCK_SPEF=$(D0_FLOW)/6_final.spef clock-check
@@ -98,3 +98,14 @@ d0-routed-picture: d0-finish
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(D0_FLOW)/routed_picture.log 2>&1 \
 	  || { tail -20 $(D0_FLOW)/routed_picture.log; exit 1; }
 	@echo "picture: $(D0_FLOW)/6_final.png"
+
+# A drop-in for C0: the same signal pins and supply straps as C0's layout
+d0-pin-check:
+	$(PYTHON) scripts/pin_positions.py build/c0/flow/6_final.def --compare $(D0_FLOW)/6_final.def
+
+pin-check-selftest:
+	tests/cases/pins_bad/run.sh
+
+# C0's signal pins as placement commands for D0's floorplan
+d0-pins: c0-finish
+	$(PYTHON) scripts/pin_positions.py build/c0/flow/6_final.def --tcl flow/pins_c0.tcl

@@ -23,6 +23,13 @@ set middle_y         600.94
 set target_util      67
 set max_place_util   70
 
+# The root clock gate sits west of the short VSS strap over the centre gap,
+# whose stacks left its three clock nets one track short in global routing
+set root_gate_offset -12
+
+# Pins at C0's positions, for a drop-in
+set pin_file         pins_c0.tcl
+
 # Routing layers
 set min_route_layer  Metal1
 set max_route_layer  Metal5

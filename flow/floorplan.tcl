@@ -123,6 +123,9 @@ foreach iterm [$clk_net getITerms] {
 if {[llength $root_gates] == 1} {
   set root [lindex $root_gates 0]
   set x [expr {$margin_x + round(($centre_gap_x + $middle_centre_gap / 2) / $site_width) * $site_width}]
+  if {[info exists root_gate_offset]} {
+    set x [expr {$x + round($root_gate_offset / $site_width) * $site_width}]
+  }
   set y [expr {$margin_y + round(($middle_y + $macro_h / 2) / $row_height) * $row_height}]
   # Odd rows are flipped
   if {round(($y - $margin_y) / $row_height) % 2} {
@@ -176,7 +179,13 @@ set_io_pin_constraint -region top:$clock_pin_lo-$clock_pin_hi -pin_names [get_po
 set_io_pin_constraint -region top:$clock_pin_hi-$core_right -pin_names [get_ports {ahb_* hclk hresetn}]
 set_io_pin_constraint -region bottom:$south_free_lo-$south_free_hi \
   -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+# A drop-in revision takes its pins from the released layout it replaces
+if {[info exists pin_file]} {
+  puts "floorplan: pins from $pin_file"
+  source $flow_dir/$pin_file
+} else {
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+}
 
 # Swap flip-flops for scan flip-flops before the grid goes in
 scan_swap
