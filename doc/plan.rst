@@ -1291,10 +1291,10 @@ the write stages are new ends. Both are budgeted as new ends, with the flow's
 hold margin of 0.1 ns. The tree stage's report records the ten SRAM clock
 arrivals and the hold cells added, against C0's.
 
-The own clock check reads each revision in two ways in release 1.2: as
-released (the DEF with parasitics estimated from placement, against the
-limit of 0.6 ns) and on the routed extraction. Figures of C0 and D0 are
-compared only in the same reading.
+From release 1.2 the own clock check estimates the DEF's wires on the
+flow's signal layers, Metal1 to Metal5, for every revision; without them it
+read C0's skew as 0.546 ns (r23). D0 is read a second time on its routed
+extraction. Figures of C0 and D0 are compared only in the same reading.
 
 Floorplan and power
 -------------------
@@ -1303,3 +1303,13 @@ D0 keeps C0's floorplan, and a macro moves only where a path report shows
 the need. The patch adds about 300 flip-flops, which raise the utilization
 by about 0.5 points over C0's 66.6%. Dynamic power rises with the clock, to
 about 83 mW at full load from C0's 69.9 mW.
+
+The signal pins are not placed by the pin placer: ``flow/pins_c0.tcl``,
+generated from C0's routed DEF, puts each where C0 has it, and the own pin
+check compares D0's pins and straps with C0's (r27). Three layout settings
+differ from C0's, each with its run: a placement density of 0.56, the
+TopMetal1 strap columns held to 10% cell density in global placement
+(r26), and the root clock gate 12 um west of the centre gap's middle, off
+the short ``VSS`` strap (r27). The full spare groups at the two unit clock
+gates are placed after the tree, where the tree builder has moved the gates
+(r26).
