@@ -12,7 +12,8 @@ interface description.
 The figures in this guide come from the release run r15, which built A0
 and B0 from a clean clone of commit 00ad2a5 and wrote their hand-off
 views. They are those of A0 unless the text names B0. Revision C0, B0's
-function in a smaller outline, has a section of its own at the end.
+function in a smaller outline, and revision D0, C0's drop-in at 125 MHz,
+have sections of their own at the end.
 
 Views
 =====
@@ -22,7 +23,8 @@ from the final database. ``make handoff-b0`` does the same for B0 into
 ``build/handoff/b0`` and adds the XOR of its base layers against A0
 (``xor_a0.rpt``). ``make handoff-c0`` writes C0's views into
 ``build/handoff/c0``, with a stand-alone SDC of the ``capture`` mode
-beside those of ``func`` and ``shift``.
+beside those of ``func`` and ``shift``, and ``make handoff-d0`` writes D0's
+into ``build/handoff/d0`` in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +508,8 @@ k = 0 to 23. ``VSS`` has 25 at x = 40.22 + 104.88 k, k = 0 to 24, and two
 short ones over the centre gap of the middle row at x = 1,647.62 and
 1,686.38 um. With your TopMetal2 straps as for A0 (``VDD`` at y = 15.12 +
 150 k, ``VSS`` half a pitch above), the block has 288 feed points on ``VDD``
-and 279 on ``VSS``. Sign-off of C0 found a worst static drop of 0.062%
-(0.74 mV) with the supply fed only there.
+and 279 on ``VSS``. Sign-off of C0 found a worst static drop of 0.056%
+(0.67 mV) with the supply fed only there (r19 and r28).
 
 Clocks of C0
 ------------
@@ -556,3 +558,103 @@ other inputs (0 to 10 ns after the ``clk`` edge), where its recovery and
 removal are timed. A0 and B0 meet the same mode too (r16), though their
 hand-off has no capture SDC.
 
+
+Revision D0
+===========
+
+D0 is the 125 MHz speed grade: ``clk`` at 8.0 ns, ``hclk`` at 66 MHz as
+before. It is a drop-in for C0. Its outline, macro places, signal pins and
+supply straps are C0's (the layout's own pin check compares each pin's
+layer, position and size and each strap with C0's routed DEF), and its
+ports, register map and behaviour at every port are B0's, cycle for cycle:
+a pixel still leaves 52 clocks after it enters. Its netlist, wires,
+parasitics and timing models are its own, so take every view from
+``build/handoff/d0``. The figures below come from the D0 layout of run r28
+and its hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C0
+     - D0
+   * - ``clk`` period
+     - 9.433 ns
+     - 8.0 ns
+   * - Placed standard cells, fill excluded
+     - 40,355
+     - 42,314
+   * - Flip-flops, all on the scan chains
+     - 6,161
+     - 6,468
+   * - Full-load power at the typical corner, sign-off's workload
+     - 69.9 mW
+     - 86.7 mW
+   * - Worst static drop with the supply fed at the TopMetal2 crossings
+     - 0.056%
+     - 0.060%
+
+Port budgets are the same in nanoseconds as C0's, not scaled with the
+period. The block was timed with ``clk`` inputs arriving up to 4.2 ns after
+the edge, ``clk`` outputs given 3.8 ns of external path before the next
+edge, and 7.6 ns each way on the AHB-Lite ports of ``hclk``. Your logic
+keeps the same time outside the block as with C0; the 1.433 ns that the
+shorter period takes comes out of the block's own share, which meets it.
+The models' setup and clock-to-output arcs give the exact figures.
+
+Clocks of D0
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` min (ns)
+     - ``clk`` max (ns)
+     - ``hclk`` min (ns)
+     - ``hclk`` max (ns)
+   * - ``erft_hdr_slow_1p08V_125C.lib``
+     - 1.495
+     - 1.891
+     - 0.627
+     - 0.658
+   * - ``erft_hdr_typ_1p20V_25C.lib``
+     - 0.960
+     - 1.213
+     - 0.396
+     - 0.423
+   * - ``erft_hdr_fast_1p32V_m40C.lib``
+     - 0.644
+     - 0.812
+     - 0.269
+     - 0.286
+
+``clk`` arrives about 0.15 ns earlier than in C0 and ``hclk`` about 0.1 ns
+later at the slow corner, so balance your trees to D0's own models, not to
+C0's. The clock-to-output ranges are 2.789 to 4.304 ns on ``clk`` and
+1.244 to 3.197 ns on ``hclk`` at the slow corner, and 1.195 to 1.785 ns and
+0.525 to 1.328 ns at the fast corner.
+
+Multicycle paths inside D0
+--------------------------
+
+Each SRAM is read one clock earlier than in C0 and its data is captured two
+clocks after the read, so the macro's clock-to-output of about 7.7 ns with
+derate has two periods. ``erft_hdr_func.sdc`` therefore carries two
+exceptions, from the ten SRAM macros to the capture-row registers:
+``set_multicycle_path -setup 2`` and ``set_multicycle_path -hold 1``. They
+lie wholly inside the block; no port path is excepted, and the timing
+models already hold their effect. Keep them if you time the block flat with
+its netlist and SPEF. Assertions in the SRAM wrappers check on every
+simulation that no read follows a read in the next clock and that the
+capture row loads only in the second clock after a read, which is what the
+exceptions assume (design plan, Revision D0).
+
+Power of D0
+-----------
+
+Dynamic power grows with the clock: 86.7 mW at full load at 125 MHz,
+against 69.9 mW for C0 at 106 MHz. The idle share, 64 clocks after the
+last pixel slot, is 8.23% of full load (4.48 of 54.46 mW of standard-cell
+power), against 6.13% for C0. The TopMetal1 straps are C0's, so the feed
+points are C0's 288 on ``VDD`` and 279 on ``VSS``.

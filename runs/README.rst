@@ -264,6 +264,26 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - -
      - ``r26_d0_routability.rst``
+   * - r27
+     - D0's pins at C0's positions, root clock gate moved; layout built
+       (its sign-off run was cut off by a machine restart)
+     - flow +1.204
+     - 0.00
+     - flow +0.081
+     - 0
+     - 0
+     - -
+     - ``r27_d0_pins.rst``
+   * - r28
+     - release 1.2: make signoff of A0, B0, C0 and D0 from a clean clone,
+       own checks, release runs, hand-off views; extra DRC rules on D0
+     - +1.023 (A0, B0), +0.956 (C0), +1.177 (D0 at 8.0 ns)
+     - 0.00
+     - +0.125 (A0, B0), +0.060 (C0), +0.062 (D0)
+     - 0 (D0)
+     - 0
+     - 703,084 (A0, B0), 700,039 (C0), 737,891 (D0)
+     - ``r28_release_1_2.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.

@@ -56,7 +56,7 @@ and repeats byte for byte in the clean clone of r28.
      - 1.629 to 2.045 ns, 0.416 ns
    * - Full spare groups from the unit clock gates (own check)
      - 11 and 22 um
-     - see r28
+     - 23 and 14 um (own check in r28)
 
 Setup after the ECO stage fell by 0.25 ns against r26's layout, whose
 pins the placer had chosen next to their cells; the cause of the loss was

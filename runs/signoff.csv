@@ -65,3 +65,26 @@ erft_hdr_c0,setup_slack_ns,0.955869
 erft_hdr_c0,synth_cells,32093
 erft_hdr_c0,timed_endpoints,42151
 erft_hdr_c0,wire_length_um,2.1914e+06
+erft_hdr_d0,bench_busy_end_ns,333580
+erft_hdr_d0,bench_busy_start_ns,292660
+erft_hdr_d0,bench_cycles,49259
+erft_hdr_d0,bench_flush_end_ns,375060
+erft_hdr_d0,bench_flush_start_ns,333716
+erft_hdr_d0,bench_idle_end_ns,392372
+erft_hdr_d0,bench_idle_start_ns,376372
+erft_hdr_d0,bench_latency_clocks,52
+erft_hdr_d0,bench_pixels_per_clock,0.98918
+erft_hdr_d0,cell_area_um2,737891
+erft_hdr_d0,core_area_um2,4.26856e+06
+erft_hdr_d0,die_area_um2,4.39825e+06
+erft_hdr_d0,excepted_endpoints,4088
+erft_hdr_d0,exceptions,24
+erft_hdr_d0,hold_slack_ns,0.062461
+erft_hdr_d0,max_delays_ns,41.5
+erft_hdr_d0,multicycles,3
+erft_hdr_d0,period_ns,8
+erft_hdr_d0,power_mw,86.6823
+erft_hdr_d0,setup_slack_ns,1.17684
+erft_hdr_d0,synth_cells,33316
+erft_hdr_d0,timed_endpoints,44107
+erft_hdr_d0,wire_length_um,2.53238e+06
