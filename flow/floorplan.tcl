@@ -60,38 +60,50 @@ proc put_macro {inst x y orient} {
   puts [format "floorplan: %-45s %s at (%.3f, %.3f)" [$inst getName] $orient $x $y]
 }
 
-# North row: first-pass buffers 2 and 3 flush west and north, pins down
-set north_y [expr {$core_height - $macro_h}]
-put_macro $first_2 0 $north_y R0
-put_macro $first_3 [expr {$wide_w + $pair_gap}] $north_y R0
-
-# Middle row: first-pass 0 and 1 pins up, second-pass 0 and 1 pins down
-# A revision may size each pair gap, the row's height and its east end apart.
-foreach {name default} [list first_pair_gap $pair_gap second_pair_gap $pair_gap \
-    middle_y [expr {($core_height - $macro_h) / 2}] middle_east_gap $macro_halo] {
-  if {![info exists $name]} {
-    set $name $default
+# A revision may give every macro's place and orientation as a setting;
+# otherwise the macros go in three rows, west to east
+if {[info exists macro_places]} {
+  foreach {name x y orient} $macro_places {
+    if {![info exists $name] || [lsearch -exact {first_0 first_1 first_2 first_3 expo_0 expo_1
+        second_0 second_1 second_2 second_3} $name] < 0} {
+      error "floorplan: macro_places names no SRAM '$name'"
+    }
+    put_macro [set $name] $x $y $orient
   }
-}
-set x $middle_west_gap
-put_macro $first_0 $x $middle_y MX
-set x [expr {$x + $wide_w + $first_pair_gap}]
-put_macro $first_1 $x $middle_y MX
-set x [expr {$x + $wide_w + $middle_centre_gap}]
-set centre_gap_x [expr {$x - $middle_centre_gap}]
-put_macro $second_0 $x $middle_y R0
-set x [expr {$x + $narrow_w + $second_pair_gap}]
-put_macro $second_1 $x $middle_y R0
-set middle_end [expr {$x + $narrow_w}]
-if {$middle_end + $middle_east_gap > $core_width + 0.001} {
-  error "floorplan: middle row needs [expr {$middle_end + $middle_east_gap}] um, core is $core_width um"
-}
+} else {
+  # North row: first-pass buffers 2 and 3 flush west and north, pins down
+  set north_y [expr {$core_height - $macro_h}]
+  put_macro $first_2 0 $north_y R0
+  put_macro $first_3 [expr {$wide_w + $pair_gap}] $north_y R0
 
-# South row: exposure delay flush west, second-pass 2 and 3 flush east, pins up
-put_macro $expo_0 0 0 MX
-put_macro $expo_1 [expr {$wide_w + $pair_gap}] 0 MX
-put_macro $second_3 [expr {$core_width - $narrow_w}] 0 MX
-put_macro $second_2 [expr {$core_width - 2 * $narrow_w - $pair_gap}] 0 MX
+  # Middle row: first-pass 0 and 1 pins up, second-pass 0 and 1 pins down
+  # A revision may size each pair gap, the row's height and its east end apart.
+  foreach {name default} [list first_pair_gap $pair_gap second_pair_gap $pair_gap \
+      middle_y [expr {($core_height - $macro_h) / 2}] middle_east_gap $macro_halo] {
+    if {![info exists $name]} {
+      set $name $default
+    }
+  }
+  set x $middle_west_gap
+  put_macro $first_0 $x $middle_y MX
+  set x [expr {$x + $wide_w + $first_pair_gap}]
+  put_macro $first_1 $x $middle_y MX
+  set x [expr {$x + $wide_w + $middle_centre_gap}]
+  set centre_gap_x [expr {$x - $middle_centre_gap}]
+  put_macro $second_0 $x $middle_y R0
+  set x [expr {$x + $narrow_w + $second_pair_gap}]
+  put_macro $second_1 $x $middle_y R0
+  set middle_end [expr {$x + $narrow_w}]
+  if {$middle_end + $middle_east_gap > $core_width + 0.001} {
+    error "floorplan: middle row needs [expr {$middle_end + $middle_east_gap}] um, core is $core_width um"
+  }
+
+  # South row: exposure delay flush west, second-pass 2 and 3 flush east, pins up
+  put_macro $expo_0 0 0 MX
+  put_macro $expo_1 [expr {$wide_w + $pair_gap}] 0 MX
+  put_macro $second_3 [expr {$core_width - $narrow_w}] 0 MX
+  put_macro $second_2 [expr {$core_width - 2 * $narrow_w - $pair_gap}] 0 MX
+}
 
 # Keep cells out of the halos
 foreach inst [list $first_0 $first_1 $first_2 $first_3 $expo_0 $expo_1 $second_0 $second_1 $second_2 $second_3] {
@@ -122,11 +134,18 @@ foreach iterm [$clk_net getITerms] {
 }
 if {[llength $root_gates] == 1} {
   set root [lindex $root_gates 0]
-  set x [expr {$margin_x + round(($centre_gap_x + $middle_centre_gap / 2) / $site_width) * $site_width}]
-  if {[info exists root_gate_offset]} {
-    set x [expr {$x + round($root_gate_offset / $site_width) * $site_width}]
+  if {[info exists root_gate_at]} {
+    # A revision may place it by a setting, in core coordinates
+    lassign $root_gate_at gate_x gate_y
+    set x [expr {$margin_x + round($gate_x / $site_width) * $site_width}]
+    set y [expr {$margin_y + round($gate_y / $row_height) * $row_height}]
+  } else {
+    set x [expr {$margin_x + round(($centre_gap_x + $middle_centre_gap / 2) / $site_width) * $site_width}]
+    if {[info exists root_gate_offset]} {
+      set x [expr {$x + round($root_gate_offset / $site_width) * $site_width}]
+    }
+    set y [expr {$margin_y + round(($middle_y + $macro_h / 2) / $row_height) * $row_height}]
   }
-  set y [expr {$margin_y + round(($middle_y + $macro_h / 2) / $row_height) * $row_height}]
   # Odd rows are flipped
   if {round(($y - $margin_y) / $row_height) % 2} {
     $root setOrient MX
@@ -157,28 +176,38 @@ if {[info exists spare_sliver]} {
   }
 }
 
-# Channel edges in die coordinates, for the pins
-set north_channel_lo [expr {$margin_y + $middle_y + $macro_h + $macro_halo}]
-set north_channel_hi [expr {$margin_y + $north_y - $macro_halo}]
-set south_channel_lo [expr {$margin_y + $macro_h + $macro_halo}]
-set south_channel_hi [expr {$margin_y + $middle_y - $macro_halo}]
-set north_free_lo    [expr {$margin_x + 2 * $wide_w + $pair_gap + $macro_halo}]
-set south_free_lo    [expr {$margin_x + 2 * $wide_w + $pair_gap + $macro_halo}]
-set south_free_hi    [expr {$core_right - 2 * $narrow_w - $pair_gap - $macro_halo}]
-set clock_pin_lo     [expr {$margin_x + $centre_gap_x}]
-set clock_pin_hi     [expr {$clock_pin_lo + $middle_centre_gap}]
-if {$clock_pin_lo < $north_free_lo} {
-  set clock_pin_lo $north_free_lo
-  set clock_pin_hi [expr {$north_free_lo + $middle_centre_gap}]
-}
+# Pin edges: a revision may give each group of ports its edge and span in die
+# coordinates; otherwise pixels west, results east, bus and clocks north and
+# test south, within the channels
+if {[info exists pin_regions]} {
+  foreach {side lo hi ports} $pin_regions {
+    set_io_pin_constraint -region $side:$lo-$hi -pin_names [get_ports $ports]
+    puts "floorplan: [llength [get_ports $ports]] pins on the $side edge from $lo to $hi um"
+  }
+} else {
+  # Channel edges in die coordinates, for the pins
+  set north_channel_lo [expr {$margin_y + $middle_y + $macro_h + $macro_halo}]
+  set north_channel_hi [expr {$margin_y + $north_y - $macro_halo}]
+  set south_channel_lo [expr {$margin_y + $macro_h + $macro_halo}]
+  set south_channel_hi [expr {$margin_y + $middle_y - $macro_halo}]
+  set north_free_lo    [expr {$margin_x + 2 * $wide_w + $pair_gap + $macro_halo}]
+  set south_free_lo    [expr {$margin_x + 2 * $wide_w + $pair_gap + $macro_halo}]
+  set south_free_hi    [expr {$core_right - 2 * $narrow_w - $pair_gap - $macro_halo}]
+  set clock_pin_lo     [expr {$margin_x + $centre_gap_x}]
+  set clock_pin_hi     [expr {$clock_pin_lo + $middle_centre_gap}]
+  if {$clock_pin_lo < $north_free_lo} {
+    set clock_pin_lo $north_free_lo
+    set clock_pin_hi [expr {$north_free_lo + $middle_centre_gap}]
+  }
 
-# Pin sides: pixels west, results east, bus and clocks north, test south
-set_io_pin_constraint -region left:$north_channel_lo-$north_channel_hi -pin_names [get_ports in_*]
-set_io_pin_constraint -region right:$south_channel_lo-$south_channel_hi -pin_names [get_ports out_*]
-set_io_pin_constraint -region top:$clock_pin_lo-$clock_pin_hi -pin_names [get_ports {clk rst_n}]
-set_io_pin_constraint -region top:$clock_pin_hi-$core_right -pin_names [get_ports {ahb_* hclk hresetn}]
-set_io_pin_constraint -region bottom:$south_free_lo-$south_free_hi \
-  -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
+  # Pin sides: pixels west, results east, bus and clocks north, test south
+  set_io_pin_constraint -region left:$north_channel_lo-$north_channel_hi -pin_names [get_ports in_*]
+  set_io_pin_constraint -region right:$south_channel_lo-$south_channel_hi -pin_names [get_ports out_*]
+  set_io_pin_constraint -region top:$clock_pin_lo-$clock_pin_hi -pin_names [get_ports {clk rst_n}]
+  set_io_pin_constraint -region top:$clock_pin_hi-$core_right -pin_names [get_ports {ahb_* hclk hresetn}]
+  set_io_pin_constraint -region bottom:$south_free_lo-$south_free_hi \
+    -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
+}
 # A drop-in revision takes its pins from the released layout it replaces
 if {[info exists pin_file]} {
   puts "floorplan: pins from $pin_file"
