@@ -37,13 +37,28 @@ class Report:
 
 
 def read_config(path):
+    """Settings of a flow config; a braced value may span lines and comes back as its words"""
     values = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+        lines = iter(handle.readlines())
+    for line in lines:
+        match = re.match(r"\s*set\s+(\w+)\s+(\S.*)", line)
+        if not match:
+            continue
+        name, value = match.group(1), match.group(2).split("#")[0].strip()
+        if value.startswith("{"):
+            text = value
+            while text.count("{") > text.count("}"):
+                text += " " + next(lines).split("#")[0].strip()
+            values[name] = text[1:-1].strip()
+        else:
+            values[name] = value.split()[0]
     return values
+
+
+def braced_words(text):
+    """Words of a Tcl list, with braced items kept whole"""
+    return [a or b for a, b in re.findall(r"\{([^{}]*)\}|(\S+)", text)]
 
 
 def read_lefs(paths):
@@ -246,6 +261,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: fill counts in no utilization, and the scan shift check traces the chains")
     args = parser.parse_args()
 
     report = Report()
@@ -293,9 +310,12 @@ def main():
             unplaced += 1
     utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
     limit = float(config["max_place_util"])
-    report.result(utilization <= limit, "utilization",
-                  f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2; "
-                  f"target {config['target_util']}%, limit {limit:.0f}%)")
+    if args.routed:
+        report.note(f"utilization not judged on a routed layout, whose fill counts ({utilization:.1f}%)")
+    else:
+        report.result(utilization <= limit, "utilization",
+                      f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2; "
+                      f"target {config['target_util']}%, limit {limit:.0f}%)")
     report.result(unplaced == 0, "placement", f"{unplaced} components unplaced")
 
     # Macros: count, core, grid, orientation
@@ -326,9 +346,49 @@ def main():
             if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
                 report.result(False, "macro overlap", f"{first} overlaps {second}")
 
+    # Macro places and orientations from the settings, where a revision gives them
+    places = None
+    if "macro_places" in config:
+        words = braced_words(config["macro_places"])
+        places = {words[i]: (float(words[i + 1]), float(words[i + 2]), words[i + 3]) for i in range(0, len(words), 4)}
+        keys = {"first": r"u_first_pass.*u_line_buf_(\d+)", "second": r"u_second_pass.*u_line_buf_(\d+)",
+                "expo": r"u_expo_delay.*u_store_(\d+)"}
+        report.result(len(places) == 10, "macro places", f"{len(places)} macros placed by the settings, 10 expected")
+        for name, box in sorted(boxes.items()):
+            key = None
+            for prefix, pattern in keys.items():
+                found = re.search(pattern, name)
+                if found:
+                    key = f"{prefix}_{found.group(1)}"
+            if key not in places:
+                report.result(False, "macro place", f"{name} has no entry in macro_places")
+                continue
+            x, y, orient = places[key]
+            wanted = {"R0": "N", "MX": "FS"}.get(orient, orient)
+            ok = (abs(box[0] - core[0] - x) < 0.005 and abs(box[1] - core[1] - y) < 0.005
+                  and macros[name]["orient"] == wanted)
+            report.result(ok, "macro place", f"{name} ({key}) at ({box[0] - core[0]:.3f}, {box[1] - core[1]:.3f}) "
+                          f"{macros[name]['orient']} in the core, ({x:.3f}, {y:.3f}) {wanted} set")
+
+    # Pins face a channel: the strip of two halos along the pin edge holds no macro
+    for name, box in sorted(boxes.items()):
+        orient = macros[name]["orient"]
+        if orient == "N":
+            strip = (box[0], box[1] - 2 * halo, box[2], box[1])
+        else:
+            strip = (box[0], box[3], box[2], box[3] + 2 * halo)
+        blocked = [other for other, b in boxes.items() if other != name
+                   and b[0] < strip[2] and strip[0] < b[2] and b[1] < strip[3] and strip[1] < b[3]]
+        inside = strip[1] >= core[1] - 1e-6 and strip[3] <= core[3] + 1e-6
+        report.result(inside and not blocked, "pin edge clear",
+                      f"{name}: {2 * halo:g} um beside its pin edge "
+                      + ("leave the core" if not inside else f"hold {len(blocked)} macros"))
+
     # Pins face the channels: north row down, south row up, middle row by pass
     mid_y = (core[1] + core[3]) / 2
     for name, box in sorted(boxes.items()):
+        if places is not None:
+            break
         centre = (box[1] + box[3]) / 2
         orient = macros[name]["orient"]
         if centre > core[3] - (box[3] - box[1]):
@@ -355,26 +415,39 @@ def main():
         report.result(not intruders, "halo", f"{name}: {len(intruders)} cells within {halo:g} um"
                       + (f", such as {intruders[0]}" if intruders else ""))
 
-    # Macro rows fit the core width
-    rows = defaultdict(list)
-    for name, box in boxes.items():
-        rows[round(box[1], 3)].append(box)
-    report.result(len(rows) == 3, "macro rows", f"{len(rows)} rows of macros, 3 expected")
-    for y, row in sorted(rows.items()):
-        east = max(b[2] for b in row)
-        flush = abs(east - core[2]) < 0.01
-        need = east - core[0] + (0 if flush else halo)
-        report.result(need <= core_width + 1e-6, "row width",
-                      f"row at y {y:.2f}: {len(row)} macros need {need:.2f} of {core_width:.2f} um")
-    pair_gaps = (float(config.get("first_pair_gap", config["pair_gap"]))
-                 + float(config.get("second_pair_gap", config["pair_gap"])))
-    east_gap = float(config.get("middle_east_gap", halo))
-    middle = (float(config["middle_west_gap"]) + 2 * masters[WIDE]["size"][0] + 2 * masters[NARROW]["size"][0]
-              + pair_gaps + float(config["middle_centre_gap"]) + east_gap)
-    report.result(middle <= core_width + 0.01, "middle row plan",
-                  f"west gap, four macros, gaps and east gap need {middle:.2f} of {core_width:.2f} um")
+    # Macro rows fit the core width, where the macros stand in rows across the die
+    if places is None:
+        rows = defaultdict(list)
+        for name, box in boxes.items():
+            rows[round(box[1], 3)].append(box)
+        report.result(len(rows) == 3, "macro rows", f"{len(rows)} rows of macros, 3 expected")
+        for y, row in sorted(rows.items()):
+            east = max(b[2] for b in row)
+            flush = abs(east - core[2]) < 0.01
+            need = east - core[0] + (0 if flush else halo)
+            report.result(need <= core_width + 1e-6, "row width",
+                          f"row at y {y:.2f}: {len(row)} macros need {need:.2f} of {core_width:.2f} um")
+        pair_gaps = (float(config.get("first_pair_gap", config["pair_gap"]))
+                     + float(config.get("second_pair_gap", config["pair_gap"])))
+        east_gap = float(config.get("middle_east_gap", halo))
+        middle = (float(config["middle_west_gap"]) + 2 * masters[WIDE]["size"][0] + 2 * masters[NARROW]["size"][0]
+                  + pair_gaps + float(config["middle_centre_gap"]) + east_gap)
+        report.result(middle <= core_width + 0.01, "middle row plan",
+                      f"west gap, four macros, gaps and east gap need {middle:.2f} of {core_width:.2f} um")
 
-    # Pin sides and layers
+    # Pin sides and layers; a revision may give each group of ports its edge and span
+    pin_sides = PIN_SIDES
+    spans = []
+    if "pin_regions" in config:
+        words = braced_words(config["pin_regions"])
+        edge = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
+        pin_sides = []
+        for i in range(0, len(words), 4):
+            side, low, high = edge[words[i]], float(words[i + 1]), float(words[i + 2])
+            for glob in words[i + 3].split():
+                pattern = re.compile(re.escape(glob).replace("\\*", ".*") + "$")
+                pin_sides.append((pattern, side))
+                spans.append((pattern, side, low, high))
     misplaced = []
     for name, pin in sorted(pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
@@ -385,11 +458,15 @@ def main():
         x, y = um(pin["location"][0]), um(pin["location"][1])
         distances = {"west": x - die_um[0], "east": die_um[2] - x, "south": y - die_um[1], "north": die_um[3] - y}
         side = min(distances, key=distances.get)
-        wanted = next((s for p, s in PIN_SIDES if p.match(name)), None)
+        wanted = next((s for p, s in pin_sides if p.match(name)), None)
         if wanted is None:
             misplaced.append(f"{name} has no side rule")
         elif side != wanted:
             misplaced.append(f"{name} on the {side} edge, {wanted} wanted")
+        span = next(((low, high) for p, s, low, high in spans if p.match(name)), None)
+        along = x if side in ("north", "south") else y
+        if span and not span[0] - 1e-6 <= along <= span[1] + 1e-6:
+            misplaced.append(f"{name} at {along:.2f} um along the {side} edge, outside {span[0]:g} to {span[1]:g}")
         bad_layers = [layer for layer in pin["layers"] if layer not in SIGNAL_LAYERS]
         if bad_layers or not pin["layers"]:
             misplaced.append(f"{name} on layer {pin['layers']}")
@@ -407,6 +484,9 @@ def main():
     report.result(not wrong, "routed layers", f"{sum(route_layers.values())} wire segments, off-limit layers {wrong or 'none'}")
 
     # Scan flops and chains
+    if args.routed:
+        print(f"check_floorplan: {report.failures} failed")
+        return 1 if report.failures else 0
     plain = [n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     scan_flops = {n for n, c in components.items() if re.match(r"sg13g2_sdf", c["master"])}
     report.result(not plain, "scan flops", f"{len(scan_flops)} scan flip-flops, {len(plain)} plain ones"

@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--target-utilization", type=float, default=TARGET_UTILIZATION)
     parser.add_argument("--max-utilization", type=float, default=MAX_UTILIZATION)
     parser.add_argument("--max-die-area", type=float, help="die area limit in um2")
+    parser.add_argument("--portrait", action="store_true",
+                        help="take the aspect ratio as the die's height over its width")
     args = parser.parse_args()
 
     print(f"outline_check: reading {args.def_file}")
@@ -48,6 +50,8 @@ def main():
     core = width * height
     utilization = 100.0 * (cells + macros) / core
     aspect = width / height
+    if args.portrait:
+        aspect = (layout.die[3] - layout.die[1]) / (layout.die[2] - layout.die[0])
 
     print(f"outline_check: core {width:.2f} x {height:.2f} um = {core:,.0f} um2 (die {layout.die[2]:.2f} x {layout.die[3]:.2f} um)")
     print(f"outline_check: {count} standard cells {cells:,.0f} um2, macros {macros:,.0f} um2, "
@@ -60,7 +64,8 @@ def main():
     low, high = args.aspect
     ok = low <= aspect <= high
     failures += not ok
-    print(f"outline_check: aspect ratio {aspect:.3f}:1 (target {TARGET_ASPECT}:1, range {low} to {high}) "
+    reading = "die height over width" if args.portrait else "core width over height"
+    print(f"outline_check: aspect ratio {aspect:.3f}:1, {reading} (target {TARGET_ASPECT}:1, range {low} to {high}) "
           f"{'ok' if ok else 'OUT OF RANGE'}")
     if args.max_die_area is not None:
         die_area = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])

@@ -7,7 +7,8 @@ misses=0
 
 # Each layout must fail on its own fault
 for entry in "square.def|OUT OF RANGE|" "crowded.def|OVER LIMIT|" \
-    "square.def|die area .* OVER LIMIT|--aspect 0.1 10 --max-utilization 100 --max-die-area 1000"; do
+    "square.def|die area .* OVER LIMIT|--aspect 0.1 10 --max-utilization 100 --max-die-area 1000" \
+    "landscape.def|height over width .*OUT OF RANGE|--portrait --max-utilization 100"; do
   IFS='|' read -r layout text options <<< "$entry"
   output=$("$@" --def "$here/$layout" $options 2>&1)
   status=$?
@@ -19,5 +20,5 @@ for entry in "square.def|OUT OF RANGE|" "crowded.def|OVER LIMIT|" \
     misses=$((misses + 1))
   fi
 done
-echo "outline_bad: $((3 - misses)) passed, $misses failed"
+echo "outline_bad: $((4 - misses)) passed, $misses failed"
 [ "$misses" -eq 0 ]
