@@ -1313,3 +1313,320 @@ TopMetal1 strap columns held to 10% cell density in global placement
 the short ``VSS`` strap (r27). The full spare groups at the two unit clock
 gates are placed after the tree, where the tree builder has moved the gates
 (r26).
+
+Revision E0
+===========
+
+E0 is B0's function at 106 MHz for a second ISP chip, laid out for a
+portrait slot: the stagger buffer lies to the north, the tone mapper to the
+south and the AHB-Lite fabric to the west. Its RTL is A0's with the B0
+patch, synthesized once for C0 and used unchanged, and its testbench is
+B0's at 9.433 ns. The die is at most 4,400,000 um2 and 1.5 to 1.7 times as
+tall as it is wide. The pixel input is on the north edge, the merged output
+on the south edge and AHB-Lite on the west edge, with C0's port budgets.
+Signals stay on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, and
+the second chip's TopMetal2 straps run east to west over the block as in
+the first. A0, B0, C0 and D0 are left exactly as released.
+
+A bus count below is the number of distinct nets that leave one group of
+registers and macros and reach another through logic, counted on C0's
+synthesized netlist before any buffer is added (``scripts/bus_counts.py``
+on C0's floorplan DEF). A first-pass buffer's group is its SRAM with its
+capture and column registers. Track supply is counted with the global
+router's adjustments: a horizontal channel offers 3.0 tracks per micron of
+height on Metal3 and Metal5, and a vertical channel 2.6 tracks per micron
+of width on Metal2 and Metal4. As in C0, a channel or gap is sized to carry
+its buses at no more than half its supply.
+
+What crosses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Nets
+   * - two first-pass buffers (capture and column registers)
+     - the first pass's row selects
+     - 160
+   * - the first pass (write word, addresses, strobes)
+     - two first-pass buffers
+     - 88
+   * - the first pass
+     - the coefficient unit
+     - 72
+   * - the first pass (centre word and strobes)
+     - the exposure delay
+     - 50
+   * - the second pass
+     - two second-pass buffers
+     - 56
+   * - two second-pass buffers
+     - the second pass
+     - 32
+   * - the second pass
+     - the blend unit
+     - 27
+   * - the exposure delay
+     - the blend unit
+     - 24
+   * - the weight unit
+     - the first pass
+     - 32
+   * - the register bank
+     - the configuration core
+     - 205
+   * - the configuration core
+     - the weight unit
+     - 172
+   * - the register bank
+     - AHB-Lite outputs
+     - 215
+
+Each pair of first-pass buffers thus puts 248 nets through the mouth of
+the channel that its pin edges face. The register bank, the configuration
+core and the weight unit exchange the widest buses of the block, so they
+belong together, beside the AHB-Lite pins.
+
+Arrangements compared
+---------------------
+
+The die is 1,659.84 x 2,649.78 um in every arrangement below (core 1,629.12
+x 2,619.54 um, 3,394 sites by 693 rows): 4,398,212 um2 and 1.596 times as
+tall as wide. The ten SRAMs need 6,373 um of edge length (six 784.48 um,
+four 416.64 um) and are 336.46 um deep.
+
+1. **C0's rows across the die.** Two wide macros side by side take 1,579
+   um of the 1,629 um core, so a row leaves one gap of at most 50 um, 130
+   vertical tracks. With the input to the north and the output to the south,
+   the data crosses every row between them. Even with the coefficient unit in
+   the first pass's channel, the row below it carries the centre word (50),
+   the coefficients (16), frame control's second-pass selects (22) and the
+   blend's configuration (8): 96 nets, 74% of the gap. With the coefficient
+   unit below it, the sums (72) and the centre word make 94%. Rejected.
+2. **Turned macros in two edge columns.** Turned by R90, the macros stand in
+   a column along the west and the east edge with their pin edges towards the
+   middle, and the logic between them is one vertical channel. Two columns
+   hold 5,239 um of the 6,373 um, so two wide macros must stand between them,
+   unturned: the middle is 956 um wide, and an exposure store of 784 um leaves
+   172 um beside it, where the second pass and blend would have to live. A
+   turned SRAM's supply pins run east to west on Metal4, parallel to the
+   Metal5 straps, so the SRAM grid of A0 to D0 no longer crosses them; every
+   macro would need TopMetal1-to-Metal4 stacks through Metal5 instead. Its
+   signal pins then lie on a vertical edge on Metal2, the vertical layer, and
+   each needs a Metal3 exit. The read wires would be the shortest of the
+   three (about 480 um from a pin edge to the row selects). Rejected for the
+   172 um passage and the grid.
+3. **A stack along each side and a spine between them (chosen).** The six
+   wide macros stand in one column of six rows along the east edge, unturned,
+   and the four narrow ones in the lower four rows along the west edge. Rows
+   are paired back to back with 10 um between their backs, and each pair's
+   pin edges face one of three horizontal channels of 193.6 um. Between the
+   stacks lies a vertical spine of 427.7 um, free from the north edge to the
+   south edge, and the north-west corner above the narrow stack is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1: rows across
+     - 2: edge columns
+     - 3: side stacks and spine
+   * - Narrowest north-south passage
+     - 50 um gap, 130 tracks
+     - 172 um beside a store
+     - 427.7 um spine, 1,112 tracks
+   * - Worst share of a passage at the C0 counts
+     - 74 to 94%
+     - not computed (the south has no room for its logic)
+     - 43% (a first-pass channel mouth)
+   * - First-pass read wire, pin-edge centre to row selects
+     - about 600 um (C0's)
+     - about 480 um
+     - 950 to 1,140 um
+   * - SRAM grid
+     - unchanged
+     - new stacks through Metal5
+     - unchanged
+
+Arrangement 3 doubles the first pass's read wires against C0's, the one
+cost of the portrait slot. The read path is two stages: the SRAM output is
+captured at its pin edge, and the column register's output crosses to the
+row selects in the next clock. C0 met 9.433 ns with 0.96 ns to spare on the
+capture path, and the longer second stage has the whole period less the row
+select and the guide.
+
+Floorplan
+---------
+
+Coordinates are in the die, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (from the south)
+     - y
+     - East stack (x 859.68 to 1,644.16)
+     - West stack (x 15.36 to 432.00)
+     - Pins face
+   * - 6
+     - 15.12 to 351.58
+     - exposure store 1, MX
+     - second-pass buffer 3, MX
+     - south channel
+   * - 5
+     - 545.17 to 881.63
+     - exposure store 0, R0
+     - second-pass buffer 2, R0
+     - south channel
+   * - 4
+     - 891.63 to 1,228.09
+     - first-pass buffer 3, MX
+     - second-pass buffer 1, MX
+     - middle channel
+   * - 3
+     - 1,421.68 to 1,758.14
+     - first-pass buffer 1, R0
+     - second-pass buffer 0, R0
+     - middle channel
+   * - 2
+     - 1,768.14 to 2,104.60
+     - first-pass buffer 0, MX
+     - free (north-west corner)
+     - north channel
+   * - 1
+     - 2,298.20 to 2,634.66
+     - first-pass buffer 2, R0
+     - free (north-west corner)
+     - north channel
+
+The channels are 351.58 to 545.17 (south), 1,228.09 to 1,421.68 (middle)
+and 2,104.60 to 2,298.20 (north). The wide stack stands 0.32 um from the
+east edge of the core, because 784.48 um is not a whole number of sites.
+The data flows from the north: the pixel input and weight unit sit in the
+north-west corner next to the input pins, the first pass's four buffers
+face the north and middle channels, its row selects, products and running
+sums fill the spine between them, the coefficient unit lies in the spine
+at the middle channel, the second pass's buffers face the middle and south
+channels from the west, and the exposure stores face the south channel
+from the east, where the blend unit reads them beside the output pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage
+     - Supply
+     - Buses (nets)
+     - Share
+   * - North channel at the spine (first-pass buffers 0 and 2)
+     - 580 tracks
+     - 160 + 88 = 248
+     - 43%
+   * - Middle channel, east half (first-pass buffers 1 and 3)
+     - 580 tracks
+     - 248
+     - 43%
+   * - Middle channel, west half (second-pass buffers 0 and 1)
+     - 580 tracks
+     - 56 + 32 = 88
+     - 15%
+   * - South channel, east half (exposure stores)
+     - 580 tracks
+     - 50 + 24 + 7 = 81
+     - 14%
+   * - South channel, west half (second-pass buffers 2 and 3)
+     - 580 tracks
+     - 88
+     - 15%
+   * - Spine, north channel to the middle channel
+     - 1,112 tracks
+     - 248 + 32 + 24 + 39 + 14 = 357 at most
+     - 32%
+   * - Spine, middle channel to the south channel
+     - 1,112 tracks
+     - 50 + 27 + 16 + 44 = 137
+     - 12%
+
+The spine's count takes every bus of the north channel down to the row
+selects, the weight unit's output, frame control's selects, the
+configuration to the coefficient and blend units and the pixel input's
+markers. The cells need 703,000 um2 (A0's area) in 1.78 mm2 of rows
+outside the 30 um halos (C0: 1.76 mm2): 66.6% utilization over the core, as in C0.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and span
+     - Pins
+     - Mean pitch
+     - Reason
+   * - ``in_*``
+     - north, x 100 to 820
+     - 28
+     - 25.7 um
+     - over the north-west corner and the spine, where the pixel input sits
+   * - ``out_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, x 470 to 820
+     - 58
+     - 6.0 um
+     - the spine's south end is the only free stretch of the south edge; the
+       test ports stay on the edge where A0 to D0 have them
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - west, y 1,800 to 2,610
+     - 88
+     - 9.2 um
+     - beside the register bank in the north-west corner
+   * - ``clk``, ``rst_n``
+     - west, y 1,260 to 1,390
+     - 2
+     - -
+     - in the middle channel's mouth, on a line with the clock root
+
+Clock
+-----
+
+The root clock gate stands in the spine at the height of the middle channel,
+(645.6, 1,323.0), on a line with the ``clk`` pin 630 um to its west. The
+register bank's ``hclk`` tree stays in the north-west corner. The farthest
+SRAM clock pins are first-pass buffer 2's and exposure store 1's (1,581 and
+1,577 um from the root along the routes), against 1,838 um in C0, and the
+farthest flip-flops stand in the north-west corner (about 1,940 um). C0's
+insertion at its reach was 2.29 ns in the own check (r23), within the 3.0
+ns limit; E0's reach is about 6% longer at the corner and 14% shorter at the
+SRAMs.
+
+Grid and power
+--------------
+
+The grid is C0's: Metal1 rails, Metal5 straps of 2 um every 26.46 um
+alternating over the logic, Metal5 straps every 20 um across the unturned
+SRAMs, whose Metal4 supply pins run north to south, and TopMetal1 straps of
+6 um at 100.8 um for each net, which are the block's pins and run north to
+south. The chip's TopMetal2 straps run east to west at 150 um for each net,
+cross every TopMetal1 strap, and feed it there: 270 feed points on ``VDD``
+and 272 on ``VSS``, against 288 and 279 in C0. The feed assumption is kept:
+no rail lies more than 50.4 um from a strap of its net except west of the
+first strap (77 um at the west edge), and C0's drop with it was 0.056%.
+
+Spares
+------
+
+Spares follow C0's rules: a small set in every 100 um square of logic, full
+groups on a 200 um grid and beside the coefficient and second-pass clock
+gates, the gates' groups placed again after the tree, and full groups in
+the densest squares until 2.15% at placement.
+
+Flow settings
+-------------
+
+E0's settings are C0's, with two from D0, each justified by its run: the
+TopMetal1 strap columns held to 10% cell density in global placement (r26)
+and the unit clock gates' full spare groups placed after the tree (r26).
+The floorplan script takes the macro places, the root gate's place and the
+pin spans from ``flow/config_e0.tcl``, and finds the macros by master and
+instance path; with none of those settings it builds A0's to D0's rows.
