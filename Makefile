@@ -394,6 +394,7 @@ worst-paths-selftest:
 include b0.mk
 include c0.mk
 include d0.mk
+include e0.mk
 include handoff.mk
 
 .PHONY: handoff-selftest

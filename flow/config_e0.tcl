@@ -1,0 +1,119 @@
+# Erft-HDR revision E0 numbers: B0's function at 106 MHz in a portrait slot
+# The floorplan is described in the design plan, section Revision E0.
+
+# Outline (core in sites and rows of the kit: 0.48 um by 3.78 um)
+# Die 1,659.84 x 2,649.78 um, 4,398,212 um2, 1.596 times as tall as wide
+set site_width       0.48
+set row_height       3.78
+set core_width       1629.12
+set core_height      2619.54
+set margin_x         15.36
+set margin_y         15.12
+
+# Macro field: the wide macros in a stack along the east edge, the narrow
+# ones along the west edge in the lower four rows, and a spine of logic
+# between them. Rows from the south: each pair of rows faces one channel.
+#   macro name, lower-left corner in core coordinates (um), orientation
+#   (R0: pins on the south edge, MX: pins on the north edge)
+set macro_halo       30
+set macro_places {
+  expo_1   844.32    0.00 MX
+  second_3   0.00    0.00 MX
+  expo_0   844.32  530.05 R0
+  second_2   0.00  530.05 R0
+  first_3  844.32  876.51 MX
+  second_1   0.00  876.51 MX
+  first_1  844.32 1406.56 R0
+  second_0   0.00 1406.56 R0
+  first_0  844.32 1753.02 MX
+  first_2  844.32 2283.08 R0
+}
+
+# Utilization targets
+set target_util      67
+set max_place_util   70
+
+# The root clock gate sits in the spine at the height of the middle channel,
+# on the line from the clock pin (core coordinates, um)
+set root_gate_at     {630.24 1308.30}
+
+# Pin edges and spans in die coordinates (um): pixels north over the spine
+# and the free north-west corner, results and test ports south in the spine,
+# AHB-Lite with its clock and reset west beside the register bank, clock and
+# core reset west at the middle channel, in line with the root clock gate
+set pin_regions {
+  top    100.0  820.0 {in_*}
+  bottom 470.0  820.0 {out_* test_mode scan_en scan_in* scan_out*}
+  left  1800.0 2610.0 {ahb_* hclk hresetn}
+  left  1260.0 1390.0 {clk rst_n}
+}
+
+# Routing layers
+set min_route_layer  Metal1
+set max_route_layer  Metal5
+set max_supply_layer TopMetal1
+
+# Power grid
+set rail_width       0.44
+set m5_macro_width   2.0
+set m5_macro_pitch   20.0
+set m5_width         2.0
+set m5_pitch         52.92
+set m5_first_rail    7
+set tm1_width        6.0
+set tm1_pitch        100.8
+# The chip's TopMetal2 straps feed the TopMetal1 straps only where they cross,
+# so the drop budget assumes this pitch of theirs
+set tm2_pitch        150.0
+
+# Scan
+set clk_chains       14
+set hclk_chains      2
+set chain_band       60
+
+# Spare cells
+set spare_small_pitch 100
+set spare_group_pitch 200
+set spare_gate_units  {u_coef clk u_second_pass clk}
+# The tree builder moves the unit clock gates from where placement put their
+# full groups, so the tree stage puts a group of gates beside them again
+set spare_gates_after_tree 1
+# Full groups are added in the densest squares until spares reach this share
+# at placement; the tree and repair add about 5% of cells after it
+set spare_min_share   2.15
+
+# Placement
+set place_density    0.62
+# Cells are kept from under the TopMetal1 straps in global placement, because
+# every edge left over capacity after D0's global routing lay under one
+set strap_max_density 10
+set strap_margin     2
+# Global placement judges timing under ideal clocks, so its repairs are not kept
+set place_keep_resize 0
+
+# Clock tree (insertion and skew over every register and SRAM clock pin at the slow corner)
+set cts_cluster_size 8
+set clock_max_insertion 3.0
+set clock_max_skew   0.6
+
+# Timing repair
+set cts_setup_margin 0.1
+set hold_margin      0.1
+# The flow reads register paths up to 0.13 ns better than sign-off (95th percentile in A0)
+set route_setup_margin 0.15
+# The sign-off timer reads hold into the SRAMs about 0.02 ns below the flow's
+# extraction, so the ECO repairs hold once any end is under this.
+set eco_hold_margin  0.08
+# The ECO mends only the ends under its margin, and only up to it
+set eco_hold_target  0.08
+
+# Routing
+set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin   10
+
+# Finishing
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Margin on slew and load limits at routing, percent, and the Liberty slew limit it applies to
+set route_limit_margin 20
+set eco_max_slew       2.507
