@@ -37,7 +37,7 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.le
 
 .PHONY: all synth floorplan place picture early-def check-floorplan check-floorplan-selftest \
         check-stage-selftest equiv signoff-function signoff-early signoff-early-c0 signoff-function-d0 \
-        signoff-early-d0 model-test ci clean FORCE
+        signoff-early-d0 signoff-early-e0 model-test ci clean FORCE
 all: place
 
 # Rewrite a stage's stamp only when the checksum of its inputs changes, so
@@ -161,16 +161,21 @@ signoff-function-d0: d0-rtl b0-tb
 signoff-early-d0: d0-place
 	signoff run signoff/$(TOP)_d0.toml --early build/d0/flow/2_place.def --out build/signoff/ci-early-d0 -j $(THREADS)
 
+signoff-early-e0: e0-place
+	signoff run signoff/$(TOP)_e0.toml --early build/e0/flow/2_place.def --out build/signoff/ci-early-e0 -j $(THREADS)
+
 model-test:
 	$(PYTHON) model/test_model.py
 
 # The test command of the README
-# The RTL checks of A0, B0 and D0 run side by side, each with its own folder
+# The RTL checks of A0, B0 and D0 run side by side, each with its own folder;
+# E0 shares C0's synthesis and B0's RTL, so its placement and checks follow
 ci: model-test
 	@$(MAKE) --no-print-directory -j 3 signoff-function signoff-function-b0 signoff-function-d0
 	@$(MAKE) --no-print-directory gate-activity gate-activity-b0 gate-activity-d0 gate-activity-selftest \
 	  spare-usage-selftest sram-read-selftest pin-check-selftest place check-floorplan check-floorplan-selftest \
-	  check-stage-selftest equiv signoff-early d0-check-floorplan signoff-early-d0
+	  check-stage-selftest equiv signoff-early d0-check-floorplan signoff-early-d0 \
+	  e0-check-floorplan e0-check-floorplan-selftest outline-check-selftest signoff-early-e0
 	@echo "ci: all checks passed"
 
 # Stages after placement
@@ -241,15 +246,16 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds_merge.py
 	@grep -E '^gds:' $(FLOW_OUT)/6_final_gds.log
 
 # Whole sign-off on an up-to-date build; it reads the files under build/flow
-# The four revisions' sign-off runs go side by side, each with its own log
+# The revisions' sign-off runs go side by side, each with its own log
 # and output folder. The own checks share work folders, so they run one
 # revision at a time after them.
-REVISIONS       := a0 b0 c0 d0
-SIGNOFF_THREADS ?= 4
+REVISIONS       := a0 b0 c0 d0 e0
+SIGNOFF_THREADS ?= 3
 SIGNOFF_CONFIG_a0 := signoff/$(TOP).toml
 SIGNOFF_CONFIG_b0 := signoff/$(TOP)_b0.toml
 SIGNOFF_CONFIG_c0 := signoff/$(TOP)_c0.toml
 SIGNOFF_CONFIG_d0 := signoff/$(TOP)_d0.toml
+SIGNOFF_CONFIG_e0 := signoff/$(TOP)_e0.toml
 
 .PHONY: signoff release-signoff $(addprefix signoff-run-,$(REVISIONS)) $(addprefix release-run-,$(REVISIONS))
 signoff:
@@ -258,8 +264,9 @@ signoff:
 	$(MAKE) --no-print-directory FLOW_OUT=$(FLOW_OUT) b0 b0-synth b0-tb
 	$(MAKE) --no-print-directory c0
 	$(MAKE) --no-print-directory d0
+	$(MAKE) --no-print-directory e0
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(REVISIONS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 5 $(addprefix signoff-run-,$(REVISIONS)) || status=1; \
 	for revision in $(REVISIONS); do \
 	  case $$revision in a0) target=own-checks;; *) target=own-checks-$$revision;; esac; \
 	  echo "signoff: own checks of $$revision"; \
@@ -278,7 +285,7 @@ $(addprefix signoff-run-,$(REVISIONS)): signoff-run-%:
 
 # The release bars of every revision on the layouts that make signoff built
 release-signoff:
-	@$(MAKE) --no-print-directory -k -j 4 $(addprefix release-run-,$(REVISIONS))
+	@$(MAKE) --no-print-directory -k -j 5 $(addprefix release-run-,$(REVISIONS))
 
 $(addprefix release-run-,$(REVISIONS)): release-run-%:
 	@mkdir -p build/signoff

@@ -8,7 +8,7 @@ HANDOFF_SDC_shift   = $(SDC_SHIFT)
 HANDOFF_SDC_capture = $(SDC_CAPTURE)
 
 .PHONY: handoff
-handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-e0
 
 # Run one view of the router's hand-off script on a revision and time it
 # $(1) revision, $(2) database folder, $(3) view, $(4) log name, $(5) settings,
@@ -94,10 +94,11 @@ $$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_corner,$(1),$(2),$$
 $$(foreach mode,$(3),$$(eval $$(call handoff_mode,$(1),$(2),$$(mode),$$(if $$(filter func,$$(mode)),$(5),$$(HANDOFF_SDC_$$(mode))))))
 endef
 
-$(eval $(call handoff_revision,a0,build/flow,func shift,flow/config.tcl,$(SDC_FUNC)))
-$(eval $(call handoff_revision,b0,build/b0/flow,func shift,flow/config.tcl,$(SDC_FUNC)))
+$(eval $(call handoff_revision,a0,build/flow,func shift capture,flow/config.tcl,$(SDC_FUNC)))
+$(eval $(call handoff_revision,b0,build/b0/flow,func shift capture,flow/config.tcl,$(SDC_FUNC)))
 $(eval $(call handoff_revision,c0,build/c0/flow,func shift capture,flow/config_c0.tcl,$(SDC_FUNC)))
 $(eval $(call handoff_revision,d0,build/d0/flow,func shift capture,flow/config_d0.tcl,$(D0_SDC_FUNC)))
+$(eval $(call handoff_revision,e0,build/e0/flow,func shift capture,flow/config_e0.tcl,$(SDC_FUNC)))
 
 # XOR of B0 against A0
 $(HANDOFF_DIR)/b0/xor_a0.rpt: $(HANDOFF_DIR)/a0/$(TOP).gds $(HANDOFF_DIR)/b0/$(TOP).gds $(wildcard scripts/gds_xor.py)
