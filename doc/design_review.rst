@@ -5,7 +5,7 @@ Design review table
 The plan was reviewed twice before the RTL was written, each time by readers
 who had only the requirements and the plan. The two changes of revision B0
 were reviewed the same way before their design, against A0's plan, RTL and
-layout, and so was revision C0's floorplan plan before any floorplan run. Each finding below was worked
+layout, and so were the floorplan plans of revisions C0 and E0. Each finding below was worked
 through a concrete case. The fix is in the design plan and the interface
 description, and the last column names the run or check that covers it. A
 bench run is named by its plusargs (``test=NAME``).
@@ -399,3 +399,83 @@ the RTL.
      - Every revision is read both ways in release 1.2, and figures are
        compared only in the same reading.
      - the own clock checks of C0 and D0 in the whole run
+
+Revision E0 plan review
+=======================
+
+The reviewer had the requirements, the revision's targets and the plan's
+Revision E0 section, with the kit's LEFs, C0's floorplan DEF and the bus
+count script to recount from. It worked a first-pass buffer's bus through
+its channel, the pixel path from the north pins, the output path to the
+south pins, the farthest clock sink, the IR path from a TopMetal1 strap and
+a spare square in each corner, and recomputed the die, the macro places,
+the pin counts and the track rates. It ran no router, timer or drop
+analysis. The die, aspect, macro places, pin counts, track rates, bus
+counts, the pixel and output paths and the spare squares checked out. The
+section was first written after E0's first layout (r29) had been routed,
+and the fixes below went into the second (r30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E0-1
+     - The channel supply left out the grid's stacks under the TopMetal1
+       straps, which take 3 of 18 tracks on Metal3 and on Metal5 every 7.56
+       um. At the strap column 19.6 um inside the north channel's mouth the
+       supply is 478 tracks, and the 248 nets of two first-pass buffers
+       fill 52%, over the half-supply rule. The middle channel is the same.
+     - medium
+     - Supply counted at the strap columns (2.47 tracks per micron). The
+       north and middle channels take 10 um each from the south one: 203.6
+       um (49%) and 173.6 um (21%).
+     - r30's global route and congestion map
+   * - E0-2
+     - The spine's upper count, "357 at most", left out the sums to the
+       coefficient unit (72) and the centre word (50), which also leave the
+       first pass downwards: 409 nets.
+     - low
+     - The table gives 409 (42% of the spine at a strap column).
+     - r30's congestion map
+   * - E0-3
+     - The grid was given at 100.8 um, but the straps stand 104.88 um apart
+       on the TopMetal1 tracks, and the rails at the channels' east ends
+       are 83.5 um from the last ``VDD`` strap, not the 77 um named as the
+       worst.
+     - low
+     - Pitch and worst rail distance corrected.
+     - sign-off IR drop (r30)
+   * - E0-4
+     - The scan ports had no reason of the chains' own: the register bank's
+       two ``hclk`` chains lie about 2.6 mm from the south pins.
+     - low
+     - The ``hclk`` chains' ports moved to the west edge beside the register
+       bank. The ``clk`` chains' ports stay at the south with the reason
+       written.
+     - the own pin check and scan shift check (r30)
+   * - E0-5
+     - Arrangement 1 took two wide macros as 1,579 um. They take 1,569 um
+       and leave 60.16 um, so its shares are 62% and 78%.
+     - low
+     - Corrected; the rejection stands.
+     - -
+   * - E0-6
+     - The specification's utilization of about 54% was not addressed. The
+       66.6% counts the macros, and the cells fill 39.5% of the rows.
+     - low
+     - Both readings are given, and the die goal replaces the 54% as in C0.
+     - the own outline check
+   * - E0-7
+     - The places of frame control and of the coefficient and second-pass
+       clock gates, whose enables frame control drives, were not given, so
+       neither the enable wire nor the spare groups at the gates could be
+       checked on paper.
+     - low
+     - Their places are given from the layout, and the spare check measures
+       each group's distance from its gate.
+     - the own spare check and sign-off clock-gating checks (r30)

@@ -1326,17 +1326,24 @@ tall as it is wide. The pixel input is on the north edge, the merged output
 on the south edge and AHB-Lite on the west edge, with C0's port budgets.
 Signals stay on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, and
 the second chip's TopMetal2 straps run east to west over the block as in
-the first. A0, B0, C0 and D0 are left exactly as released.
+the first. A0, B0, C0 and D0 are left exactly as released. As in C0, the die goal
+replaces the specification's utilization of about 54%.
 
 A bus count below is the number of distinct nets that leave one group of
 registers and macros and reach another through logic, counted on C0's
 synthesized netlist before any buffer is added (``scripts/bus_counts.py``
 on C0's floorplan DEF). A first-pass buffer's group is its SRAM with its
 capture and column registers. Track supply is counted with the global
-router's adjustments: a horizontal channel offers 3.0 tracks per micron of
-height on Metal3 and Metal5, and a vertical channel 2.6 tracks per micron
-of width on Metal2 and Metal4. As in C0, a channel or gap is sized to carry
-its buses at no more than half its supply.
+router's adjustments (0.6 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and
+Metal5) and the Metal5 straps' 10% of Metal5. A horizontal channel then
+offers 3.0 tracks per micron of height on Metal3 and Metal5, and a vertical
+one 2.6 tracks per micron of width on Metal2 and Metal4. Under each
+TopMetal1 strap, every rail of the strap's net carries a stack of 6 x 0.44
+um pads, one every 7.56 um, which takes 3 of 18 tracks on Metal3 and on
+Metal5. Every bus that leaves a channel crosses such a strap column, so a
+channel's supply is counted at the strap: 2.47 tracks per micron. As in C0,
+a channel or gap is sized to carry its buses at no more than half its
+supply.
 
 What crosses
 ------------
@@ -1376,7 +1383,7 @@ What crosses
      - 32
    * - the register bank
      - the configuration core
-     - 205
+     - about 200
    * - the configuration core
      - the weight unit
      - 172
@@ -1397,14 +1404,14 @@ x 2,619.54 um, 3,394 sites by 693 rows): 4,398,212 um2 and 1.596 times as
 tall as wide. The ten SRAMs need 6,373 um of edge length (six 784.48 um,
 four 416.64 um) and are 336.46 um deep.
 
-1. **C0's rows across the die.** Two wide macros side by side take 1,579
-   um of the 1,629 um core, so a row leaves one gap of at most 50 um, 130
+1. **C0's rows across the die.** Two wide macros side by side take 1,569
+   um of the 1,629 um core, so a row leaves at most 60.16 um of gap, 156
    vertical tracks. With the input to the north and the output to the south,
    the data crosses every row between them. Even with the coefficient unit in
    the first pass's channel, the row below it carries the centre word (50),
    the coefficients (16), frame control's second-pass selects (22) and the
-   blend's configuration (8): 96 nets, 74% of the gap. With the coefficient
-   unit below it, the sums (72) and the centre word make 94%. Rejected.
+   blend's configuration (8): 96 nets, 62% of the gap. With the coefficient
+   unit below it, the sums (72) and the centre word make 78%. Rejected.
 2. **Turned macros in two edge columns.** Turned by R90, the macros stand in
    a column along the west and the east edge with their pin edges towards the
    middle, and the logic between them is one vertical channel. Two columns
@@ -1422,9 +1429,10 @@ four 416.64 um) and are 336.46 um deep.
    wide macros stand in one column of six rows along the east edge, unturned,
    and the four narrow ones in the lower four rows along the west edge. Rows
    are paired back to back with 10 um between their backs, and each pair's
-   pin edges face one of three horizontal channels of 193.6 um. Between the
-   stacks lies a vertical spine of 427.7 um, free from the north edge to the
-   south edge, and the north-west corner above the narrow stack is free.
+   pin edges face one of three horizontal channels, 203.6 um for the first
+   pass's two and 173.6 um for the south one. Between the stacks lies a
+   vertical spine of 427.7 um, free from the north edge to the south edge,
+   and the north-west corner above the narrow stack is free.
 
 .. list-table::
    :header-rows: 1
@@ -1434,13 +1442,13 @@ four 416.64 um) and are 336.46 um deep.
      - 2: edge columns
      - 3: side stacks and spine
    * - Narrowest north-south passage
-     - 50 um gap, 130 tracks
+     - 60 um gap, 156 tracks
      - 172 um beside a store
-     - 427.7 um spine, 1,112 tracks
+     - 427.7 um spine, 971 tracks at a strap column
    * - Worst share of a passage at the C0 counts
-     - 74 to 94%
+     - 62 to 78%
      - not computed (the south has no room for its logic)
-     - 43% (a first-pass channel mouth)
+     - 49% (a first-pass channel mouth)
    * - First-pass read wire, pin-edge centre to row selects
      - about 600 um (C0's)
      - about 480 um
@@ -1476,22 +1484,22 @@ Coordinates are in the die, in um.
      - second-pass buffer 3, MX
      - south channel
    * - 5
-     - 545.17 to 881.63
+     - 525.18 to 861.64
      - exposure store 0, R0
      - second-pass buffer 2, R0
      - south channel
    * - 4
-     - 891.63 to 1,228.09
+     - 871.64 to 1,208.10
      - first-pass buffer 3, MX
      - second-pass buffer 1, MX
      - middle channel
    * - 3
-     - 1,421.68 to 1,758.14
+     - 1,411.70 to 1,748.16
      - first-pass buffer 1, R0
      - second-pass buffer 0, R0
      - middle channel
    * - 2
-     - 1,768.14 to 2,104.60
+     - 1,758.16 to 2,094.62
      - first-pass buffer 0, MX
      - free (north-west corner)
      - north channel
@@ -1501,16 +1509,23 @@ Coordinates are in the die, in um.
      - free (north-west corner)
      - north channel
 
-The channels are 351.58 to 545.17 (south), 1,228.09 to 1,421.68 (middle)
-and 2,104.60 to 2,298.20 (north). The wide stack stands 0.32 um from the
+The channels are 351.58 to 525.18 (south), 1,208.10 to 1,411.70 (middle)
+and 2,094.62 to 2,298.20 (north). The first review found the channels,
+then all 193.6 um, at 52% at the strap columns; 10 um of the south channel
+went to each of the other two. The wide stack stands 0.32 um from the
 east edge of the core, because 784.48 um is not a whole number of sites.
-The data flows from the north: the pixel input and weight unit sit in the
-north-west corner next to the input pins, the first pass's four buffers
-face the north and middle channels, its row selects, products and running
-sums fill the spine between them, the coefficient unit lies in the spine
-at the middle channel, the second pass's buffers face the middle and south
-channels from the west, and the exposure stores face the south channel
-from the east, where the blend unit reads them beside the output pins.
+The data flows from the north. The pixel input and weight unit sit at the
+spine's north end below the input pins, and the register bank, the
+configuration core and the coefficient unit fill the north-west corner.
+The first pass's four buffers face the north and middle channels, and its
+row selects, products and running sums fill the spine between them. Frame
+control stands in the spine around the middle channel. The second pass's
+buffers face the middle and south channels from the west, and the exposure
+stores face the south channel from the east, where the blend unit reads
+them beside the output pins. The coefficient and second-pass clock gates
+take their enables from frame control and stand where the tree builder
+puts them, beside their units; the own spare check finds each gate by its
+clock and measures its full group's distance.
 
 .. list-table::
    :header-rows: 1
@@ -1520,39 +1535,42 @@ from the east, where the blend unit reads them beside the output pins.
      - Buses (nets)
      - Share
    * - North channel at the spine (first-pass buffers 0 and 2)
-     - 580 tracks
+     - 503 tracks
      - 160 + 88 = 248
-     - 43%
+     - 49%
    * - Middle channel, east half (first-pass buffers 1 and 3)
-     - 580 tracks
+     - 503 tracks
      - 248
-     - 43%
+     - 49%
    * - Middle channel, west half (second-pass buffers 0 and 1)
-     - 580 tracks
+     - 503 tracks
      - 56 + 32 = 88
-     - 15%
+     - 17%
    * - South channel, east half (exposure stores)
-     - 580 tracks
+     - 429 tracks
      - 50 + 24 + 7 = 81
-     - 14%
+     - 19%
    * - South channel, west half (second-pass buffers 2 and 3)
-     - 580 tracks
+     - 429 tracks
      - 88
-     - 15%
+     - 21%
    * - Spine, north channel to the middle channel
-     - 1,112 tracks
-     - 248 + 32 + 24 + 39 + 14 = 357 at most
-     - 32%
+     - 971 tracks
+     - 248 + 72 + 50 + 39 = 409 at most
+     - 42%
    * - Spine, middle channel to the south channel
-     - 1,112 tracks
+     - 971 tracks
      - 50 + 27 + 16 + 44 = 137
-     - 12%
+     - 14%
 
-The spine's count takes every bus of the north channel down to the row
-selects, the weight unit's output, frame control's selects, the
-configuration to the coefficient and blend units and the pixel input's
-markers. The cells need 703,000 um2 (A0's area) in 1.78 mm2 of rows
-outside the 30 um halos (C0: 1.76 mm2): 66.6% utilization over the core, as in C0.
+The spine's upper count takes every bus of the north channel down to the
+row selects, the sums to the coefficient unit and the centre word to the
+exposure delay, and the configuration to the coefficient and blend units
+and frame control.
+
+The cells need 703,000 um2 (A0's area) in 1.78 mm2 of rows outside the
+30 um halos (C0: 1.76 mm2). That is 39.5% of the rows, and 66.6% of the
+core with the macros counted, as in C0.
 
 Pins
 ----
@@ -1570,35 +1588,45 @@ Pins
      - 28
      - 25.7 um
      - over the north-west corner and the spine, where the pixel input sits
-   * - ``out_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``out_*``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+       0 to 13
      - south, x 470 to 820
-     - 58
-     - 6.0 um
-     - the spine's south end is the only free stretch of the south edge; the
-       test ports stay on the edge where A0 to D0 have them
-   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - 54
+     - 6.5 um
+     - the spine's south end is the only free stretch of the south edge
+   * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_in`` and ``scan_out`` 14
+       and 15
      - west, y 1,800 to 2,610
-     - 88
-     - 9.2 um
-     - beside the register bank in the north-west corner
+     - 92
+     - 8.8 um
+     - beside the register bank in the north-west corner, whose flip-flops
+       the two ``hclk`` chains thread
    * - ``clk``, ``rst_n``
-     - west, y 1,260 to 1,390
+     - west, y 1,250 to 1,370
      - 2
      - -
      - in the middle channel's mouth, on a line with the clock root
+
+The ``clk`` chains are stitched after placement in 60 um bands from the
+south edge to the north edge, so their ends lie at every height and no
+edge is near all of them. Their ports therefore stay together at the
+spine's south end, and the flow buffers the longest port wires (about 2.6
+mm to the north end). Shift runs at 25 MHz, so the wire costs a few
+percent of the 40 ns period.
 
 Clock
 -----
 
 The root clock gate stands in the spine at the height of the middle channel,
-(645.6, 1,323.0), on a line with the ``clk`` pin 630 um to its west. The
+(645.6, 1,311.7), on a line with the ``clk`` pin 630 um to its west. The
 register bank's ``hclk`` tree stays in the north-west corner. The farthest
-SRAM clock pins are first-pass buffer 2's and exposure store 1's (1,581 and
-1,577 um from the root along the routes), against 1,838 um in C0, and the
-farthest flip-flops stand in the north-west corner (about 1,940 um). C0's
+SRAM clock pins are first-pass buffer 2's and exposure store 1's (1,593 and
+1,566 um from the root along the routes), against 1,838 um in C0, and the
+farthest flip-flops stand in the north-west corner (about 1,950 um). C0's
 insertion at its reach was 2.29 ns in the own check (r23), within the 3.0
-ns limit; E0's reach is about 6% longer at the corner and 14% shorter at the
-SRAMs.
+ns limit. E0's reach is about 6% longer at the corner and 13% shorter at
+the SRAMs, and counted from the pin (630 um to the root against C0's 955
+um) it is shorter everywhere.
 
 Grid and power
 --------------
@@ -1606,12 +1634,16 @@ Grid and power
 The grid is C0's: Metal1 rails, Metal5 straps of 2 um every 26.46 um
 alternating over the logic, Metal5 straps every 20 um across the unturned
 SRAMs, whose Metal4 supply pins run north to south, and TopMetal1 straps of
-6 um at 100.8 um for each net, which are the block's pins and run north to
-south. The chip's TopMetal2 straps run east to west at 150 um for each net,
-cross every TopMetal1 strap, and feed it there: 270 feed points on ``VDD``
-and 272 on ``VSS``, against 288 and 279 in C0. The feed assumption is kept:
-no rail lies more than 50.4 um from a strap of its net except west of the
-first strap (77 um at the west edge), and C0's drop with it was 0.056%.
+6 um for each net, which are the block's pins and run north to south. The
+setting of 100.8 um snaps to the TopMetal1 track grid, so the straps stand
+104.88 um apart for each net, 15 on ``VDD`` and 16 on ``VSS``. The chip's
+TopMetal2 straps run east to west at 150 um for each net, cross every
+TopMetal1 strap, and feed it there: 270 feed points on ``VDD`` and 272 on
+``VSS``, against 288 and 279 in C0. The feed assumption is kept. Inside the
+die no rail lies more than 52.4 um from a strap of its net. The farthest
+rail ends are the ``VDD`` rails at the east end of the channels, 83.5 um
+from the last ``VDD`` strap, and 77 um at the west edge; C0 had 82.8 um at
+its east edge and a drop of 0.056%.
 
 Spares
 ------

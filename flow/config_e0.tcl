@@ -13,19 +13,22 @@ set margin_y         15.12
 # Macro field: the wide macros in a stack along the east edge, the narrow
 # ones along the west edge in the lower four rows, and a spine of logic
 # between them. Rows from the south: each pair of rows faces one channel.
+# The first pass's north and middle channels are 203.6 um, the south one
+# 173.6 um, because the grid's stacks under every TopMetal1 strap take a
+# sixth of Metal3 and Metal5 there.
 #   macro name, lower-left corner in core coordinates (um), orientation
 #   (R0: pins on the south edge, MX: pins on the north edge)
 set macro_halo       30
 set macro_places {
   expo_1   844.32    0.00 MX
   second_3   0.00    0.00 MX
-  expo_0   844.32  530.05 R0
-  second_2   0.00  530.05 R0
-  first_3  844.32  876.51 MX
-  second_1   0.00  876.51 MX
-  first_1  844.32 1406.56 R0
-  second_0   0.00 1406.56 R0
-  first_0  844.32 1753.02 MX
+  expo_0   844.32  510.06 R0
+  second_2   0.00  510.06 R0
+  first_3  844.32  856.52 MX
+  second_1   0.00  856.52 MX
+  first_1  844.32 1396.58 R0
+  second_0   0.00 1396.58 R0
+  first_0  844.32 1743.04 MX
   first_2  844.32 2283.08 R0
 }
 
@@ -35,17 +38,22 @@ set max_place_util   70
 
 # The root clock gate sits in the spine at the height of the middle channel,
 # on the line from the clock pin (core coordinates, um)
-set root_gate_at     {630.24 1308.30}
+set root_gate_at     {630.24 1294.78}
 
 # Pin edges and spans in die coordinates (um): pixels north over the spine
-# and the free north-west corner, results and test ports south in the spine,
-# AHB-Lite with its clock and reset west beside the register bank, clock and
-# core reset west at the middle channel, in line with the root clock gate
+# and the free north-west corner, results and the clk chains' test ports
+# south in the spine, AHB-Lite with its clock, reset and the two hclk chains'
+# ports west beside the register bank, clock and core reset west at the
+# middle channel, in line with the root clock gate
 set pin_regions {
   top    100.0  820.0 {in_*}
-  bottom 470.0  820.0 {out_* test_mode scan_en scan_in* scan_out*}
-  left  1800.0 2610.0 {ahb_* hclk hresetn}
-  left  1260.0 1390.0 {clk rst_n}
+  bottom 470.0  820.0 {out_* test_mode scan_en
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}
+  left  1800.0 2610.0 {ahb_* hclk hresetn scan_in[14] scan_in[15] scan_out[14] scan_out[15]}
+  left  1250.0 1370.0 {clk rst_n}
 }
 
 # Routing layers
