@@ -33,8 +33,9 @@ e0-check-floorplan: e0-place
 e0-picture: e0-place
 	@$(E0_MAKE) picture
 
+# The portrait pictures are drawn narrower than the others to keep them small
 e0-congestion-picture: e0-finish
-	@$(E0_MAKE) congestion-picture
+	@PICTURE_WIDTH=480 $(E0_MAKE) congestion-picture
 
 e0-check-floorplan-selftest: e0-place
 	$(PYTHON) tests/cases/floorplan_bad/run.py --spans --def $(E0_FLOW)/2_place.def --out $(E0_FLOW)/selftest \
@@ -75,7 +76,7 @@ e0-pin-check:
 # Picture of E0's routed layout
 .PHONY: e0-routed-picture
 e0-routed-picture: e0-finish
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E0_FLOW)/6_final.def PICTURE_PNG=$(E0_FLOW)/6_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_DEF=$(E0_FLOW)/6_final.def PICTURE_PNG=$(E0_FLOW)/6_final.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(E0_FLOW)/routed_picture.log 2>&1 \
 	  || { tail -20 $(E0_FLOW)/routed_picture.log; exit 1; }
 	@echo "picture: $(E0_FLOW)/6_final.png"

@@ -10,7 +10,7 @@ foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bis
 read_def $::env(PICTURE_DEF)
 
 # Show the estimated congestion (RUDY) of the placed wires, without the grid
-save_image -width 640 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 640}] \
   -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
