@@ -284,6 +284,37 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - 703,084 (A0, B0), 700,039 (C0), 737,891 (D0)
      - ``r28_release_1_2.rst``
+   * - r29
+     - E0's first portrait layout, before its plan review; whole sign-off
+       without ``--record`` passed all but ``record``
+     - +1.088
+     - 0.00
+     - +0.047
+     - 5 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - -
+     - ``r29_e0_first_layout.rst``
+   * - r30
+     - E0 with the review's fixes: layout, own checks, hand-off views (its
+       sign-off run was cut off by a machine restart)
+     - flow +1.030
+     - 0.00
+     - flow +0.084
+     - 13 tracks over the adjusted capacity on 11 edges, all with free
+       tracks
+     - 0
+     - 699,368
+     - ``r30_e0_layout.rst``
+   * - r31
+     - release 1.3: make signoff of A0 to E0 from a clean clone, own
+       checks, release runs, hand-off views; extra DRC rules on E0
+     - +1.023 (A0, B0), +0.956 (C0), +1.177 (D0 at 8.0 ns), +1.032 (E0)
+     - 0.00
+     - +0.125 (A0, B0), +0.060 (C0), +0.062 (D0), +0.060 (E0)
+     - 13 (E0)
+     - 0
+     - 703,084 (A0, B0), 700,039 (C0), 737,891 (D0), 699,368 (E0)
+     - ``r31_release_1_3.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
