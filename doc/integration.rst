@@ -12,8 +12,9 @@ interface description.
 The figures in this guide come from the release run r15, which built A0
 and B0 from a clean clone of commit 00ad2a5 and wrote their hand-off
 views. They are those of A0 unless the text names B0. Revision C0, B0's
-function in a smaller outline, and revision D0, C0's drop-in at 125 MHz,
-have sections of their own at the end.
+function in a smaller outline, revision D0, C0's drop-in at 125 MHz, and
+revision E0, B0's function in a portrait outline for a second chip, have
+sections of their own at the end.
 
 Views
 =====
@@ -23,8 +24,10 @@ from the final database. ``make handoff-b0`` does the same for B0 into
 ``build/handoff/b0`` and adds the XOR of its base layers against A0
 (``xor_a0.rpt``). ``make handoff-c0`` writes C0's views into
 ``build/handoff/c0``, with a stand-alone SDC of the ``capture`` mode
-beside those of ``func`` and ``shift``, and ``make handoff-d0`` writes D0's
-into ``build/handoff/d0`` in the same way.
+beside those of ``func`` and ``shift``, and ``make handoff-d0`` and ``make
+handoff-e0`` write D0's and E0's into ``build/handoff/d0`` and
+``build/handoff/e0`` in the same way. From release 1.3 on, A0's and B0's
+views carry the ``capture`` SDC as well, written from the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +48,10 @@ into ``build/handoff/d0`` in the same way.
    * - ``erft_hdr_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
      - parasitics of the routed wires, one corner each
-   * - ``erft_hdr_func.sdc``, ``erft_hdr_shift.sdc``
-     - constraints of the functional and the scan shift mode
+   * - ``erft_hdr_func.sdc``, ``erft_hdr_shift.sdc``,
+       ``erft_hdr_capture.sdc``
+     - constraints of the functional, the scan shift and the scan capture
+       mode
    * - ``erft_hdr.md5``
      - checksums of the files above
 
@@ -54,7 +59,7 @@ Each timing model was written in a session that had only its corner loaded,
 so the fast model carries the fast clock-to-output. The SRAMs are
 characterized at -55 C for the fast corner, the cells at -40 C.
 
-The two SDC files stand alone. All numbers are resolved, nothing is sourced,
+The SDC files stand alone. All numbers are resolved, nothing is sourced,
 and each port delay names the register clock pin that lies nearest the mean
 clock arrival at all three corners as its ``-reference_pin``. Each file was
 read back alone at each corner with the SPEF of that corner and gave the
@@ -299,9 +304,10 @@ mixes clocks.
 
 In the functional mode tie ``scan_en`` and ``test_mode`` to 0. The shift mode
 runs both clock pins at 40 ns (25 MHz) as separate tester clocks, with
-``scan_en`` and ``test_mode`` at 1 and ``rst_n`` held high. Only these two
-modes are constrained, so capture with ``test_mode`` at 1 and ``scan_en`` at 0
-has no constraints.
+``scan_en`` and ``test_mode`` at 1 and ``rst_n`` held high. The capture
+mode, with ``test_mode`` at 1 and ``scan_en`` at 0, is constrained by
+``erft_hdr_capture.sdc``, which release 1.0 did not hand off; section Scan
+capture under Revision C0 describes it.
 
 Metal fill and density
 ======================
@@ -458,7 +464,7 @@ r19 and its hand-off views.
      - 6,150
      - 6,161
    * - Scan modes with a stand-alone SDC
-     - ``shift``
+     - ``shift``, and ``capture`` from release 1.3 on
      - ``shift`` and ``capture``
 
 The SRAMs keep their rows and orientations. The middle row now runs from
@@ -555,8 +561,10 @@ other, so a pattern that pulses both at once can fail hold on the crossings,
 which the mode does not time. ``rst_n`` reaches every core flip-flop through
 the reset bypass in this mode, so change it only at the port budget of the
 other inputs (0 to 10 ns after the ``clk`` edge), where its recovery and
-removal are timed. A0 and B0 meet the same mode too (r16), though their
-hand-off has no capture SDC.
+removal are timed. A0 and B0 meet the same mode too (r16), and their
+hand-off carries the same capture SDC from release 1.3 on; read back alone
+with each revision's SPEF it gives setup +7.5469 ns at the slow corner and
+hold +0.1343 ns (A0) and +0.1339 ns (B0) at the fast corner.
 
 
 Revision D0
@@ -658,3 +666,173 @@ against 69.9 mW for C0 at 106 MHz. The idle share, 64 clocks after the
 last pixel slot, is 8.23% of full load (4.48 of 54.46 mW of standard-cell
 power), against 6.13% for C0. The TopMetal1 straps are C0's, so the feed
 points are C0's 288 on ``VDD`` and 279 on ``VSS``.
+
+
+Revision E0
+===========
+
+E0 is B0's function at 106 MHz, C0's synthesis laid out again for a
+portrait slot: the pixel input comes from the north, the merged output
+leaves to the south and the AHB-Lite fabric joins from the west. Its
+outline is 1,659.84 um wide and 2,649.78 um tall (4,398,211 um2, 1.596 times
+as tall as wide). Its ports, register map, port budgets in nanoseconds and
+behaviour at every port are B0's and C0's, latency 52 clocks included, and
+it has the same three modes. Its wires, parasitics and timing models are its
+own, so take every view from ``build/handoff/e0``. The figures below come
+from the E0 layout of run r30, which the release run r31 rebuilt with the
+same DEF and signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C0
+     - E0
+   * - Outline, width x height
+     - 2,603.04 x 1,689.66 um
+     - 1,659.84 x 2,649.78 um
+   * - Placed standard cells, fill excluded
+     - 40,355
+     - 40,281
+   * - Full-load power at the typical corner, sign-off's workload
+     - 69.9 mW
+     - 70.5 mW
+   * - Worst static drop with the supply fed at the TopMetal2 crossings
+     - 0.056%
+     - 0.052%
+
+The SRAMs stand in two stacks: six 1024x64 macros along the east side and
+four 1024x32 macros in the lower part of the west side, with the logic in a
+spine between them and in the channels that cross each stack. Nothing of
+yours may be placed under the outline.
+
+Pins of E0
+----------
+
+Pins keep their layers, widths and depth: Metal2 on the north and south
+edges, Metal3 on the west edge, 0.20 um wide and 0.72 um deep. The east edge
+has no pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span along the edge (um)
+   * - North
+     - Metal2
+     - 28
+     - ``in_valid``, ``in_sof``, ``in_eol``, ``in_eof``, ``in_long[11:0]``,
+       ``in_short[11:0]``
+     - x = 570.7 to 779.5
+   * - South
+     - Metal2
+     - 54
+     - ``out_valid``, ``out_sof``, ``out_eol``, ``out_eof``,
+       ``out_pixel[19:0]``; ``test_mode``, ``scan_en``,
+       ``scan_in[13:0]``, ``scan_out[13:0]``
+     - x = 472.3 to 817.9
+   * - West
+     - Metal3
+     - 94
+     - the 86 AHB-Lite pins, ``hclk``, ``hresetn``, ``scan_in[15:14]``,
+       ``scan_out[15:14]``; ``clk``, ``rst_n``
+     - y = 1,801.4 to 2,225.6, and four of the nine unread AHB inputs
+       (``ahb_htrans[0]``, ``ahb_hwdata[26:24]``) at 2,603.6 to 2,609.9;
+       ``clk`` at 1,368.8 and ``rst_n`` at 1,251.2
+
+Where the pins stand, and why:
+
+* ``clk`` and ``rst_n`` enter from the west at the height of the middle
+  channel, in line with the root clock gate at (645.6, 1,311.7) um, so the
+  tree starts 630 um from the pin. Drive ``clk`` from a west-side clock
+  source or route it along the west edge.
+* ``hclk`` and ``hresetn`` stand among the AHB-Lite pins beside the register
+  bank in the north-west corner, which their tree serves.
+* The scan chains of ``clk`` (0 to 13) keep their ports on the south edge
+  with ``test_mode`` and ``scan_en``, beside the output. The two chains of
+  ``hclk`` (14 and 15) run through the register bank and have their ports on
+  the west edge with it, 2.6 mm nearer than the south edge.
+
+Supply of E0
+------------
+
+The TopMetal1 straps keep their width (6 um), their pitch (104.88 um for each
+net) and their x positions from the west edge, and run the whole height of
+the outline (y = 14.90 to 2,634.88 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal1 straps
+     - Strap centres (um)
+     - Your TopMetal2 strap centres (um)
+     - Feed points
+   * - ``VDD``
+     - 15
+     - x = 92.66 + 104.88 k, k = 0 to 14
+     - y = 15.12 + 150 k, k = 0 to 17
+     - 270
+   * - ``VSS``
+     - 16
+     - x = 40.22 + 104.88 k, k = 0 to 15
+     - y = 90.12 + 150 k, k = 0 to 16
+     - 272
+
+Your TopMetal2 straps run east to west over the block as for the other
+revisions, one of each net every 150 um with ``VSS`` half a pitch above
+``VDD``, and the static drop is judged with the supply fed only at their
+crossings with the TopMetal1 straps. E0 keeps that assumption: the portrait
+outline has fewer straps (31 against C0's 49 full-height ones) but each is 1.57 times as
+tall, so the feed points per strap grow and their total (542) stays near
+C0's (567). No rail inside the outline lies more than 52.4 um from a strap
+of its net. Sign-off of E0 found a worst static drop of 0.052% (0.63 mV) with
+the supply fed only there (r31).
+
+Clocks of E0
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` min (ns)
+     - ``clk`` max (ns)
+     - ``hclk`` min (ns)
+     - ``hclk`` max (ns)
+   * - ``erft_hdr_slow_1p08V_125C.lib``
+     - 1.373
+     - 1.763
+     - 0.599
+     - 0.628
+   * - ``erft_hdr_typ_1p20V_25C.lib``
+     - 0.880
+     - 1.131
+     - 0.385
+     - 0.409
+   * - ``erft_hdr_fast_1p32V_m40C.lib``
+     - 0.598
+     - 0.764
+     - 0.265
+     - 0.281
+
+``clk`` arrives about 0.28 ns earlier than in C0 at the slow corner, since
+its pin lies nearer the root gate, and ``hclk`` about 0.08 ns later, so
+balance your trees to E0's own models. The clock-to-output ranges are 2.179
+to 4.570 ns on ``clk`` and 1.216 to 3.514 ns on ``hclk`` at the slow
+corner, and 0.942 to 1.897 ns and 0.520 to 1.462 ns at the fast corner.
+The stand-alone ``func`` SDC read back alone at each corner gives setup
++1.0302 ns at the slow corner and hold +0.0844 ns at the fast corner.
+
+Power of E0
+-----------
+
+E0 starts from C0's netlist and runs C0's clock, so its power differs only
+by its wires (2.43 m against 2.19 m in sign-off's extraction), its clock
+tree and its repair cells. Full-load power at the typical corner is 70.5 mW
+against 69.9 mW for C0. The idle share, 64 clocks after the last pixel
+slot, is 6.29% of full load (2.707 of 43.026 mW of standard-cell power),
+against 6.13% for C0.
