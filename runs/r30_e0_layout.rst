@@ -58,20 +58,28 @@ The first global route ended 23 tracks over the adjusted capacity on 20
 gcell edges (21 on Metal2, 2 on Metal4), with free tracks left on every one
 of them; its tightest area was (475.2, 878.4) um at 97%. After the repairs,
 11 edges stayed 13 tracks over the adjusted capacity, all with free tracks.
-They lie at x = 820 to 864 um and y = 1,404 to 1,418 um: the spine's
-east side where it meets the middle channel, under the ``VDD`` TopMetal1
-strap at x = 826.8 um, whose via stacks to every rail take part of Metal2
-and Metal4 there. C0 ended its first pass with 3 tracks over and its
-repairs with 2 (r19, same flow).
+Ten of them lie at x = 820 to 864 um and y = 1,404 to 1,418 um, in the
+spine's east strip at the height of first-pass buffer 1's south edge, where
+the spine meets the middle channel; the eleventh lies inside the middle
+channel at (882, 1,307) um. All are vertical. The nets that cross them are
+chiefly the capture rows of first-pass buffers 0 and 2
+(``u_first_pass.capture_q[0]`` and ``[2]``, placed in the north channel at
+y = 2,128 to 2,264 um), whose wires run down the spine's east strip to the
+first-pass logic, and the weight unit's exposure delay lines
+(``u_weight.long_delay``, ``short_delay``), placed along the same strip. The ``VDD`` TopMetal1 strap at
+x = 826.8 um, whose via stacks to every rail take part of Metal2 and Metal4
+there, cuts the gcells under it to 7 and 13 tracks against 18 beside it
+(``build/e0/flow/4_route_congestion.rpt``). C0 ended its first pass with 3
+tracks over and its repairs with 2 (r19, same flow).
 
 Detailed routing was started with that residual overflow, against the
 flow's rule of no overflow before detailed routing, because the
 adjustment holds back 60% of Metal2's tracks and 15% of Metal4's, and no
 edge was out of physical tracks. The router left 0 markers at its first
 pass, and sign-off's DRC found none (r31). The overflow stays an open item
-of E0: a spine 10 to 20 um wider at the middle channel, or the strap
-column held to a lower density at that corner, would be the next layout's
-fixes.
+of E0. No fix was laid out: a wider spine would add tracks there, but it
+moves the macros of the whole layout and needs a layout and sign-off of its
+own.
 
 Congestion
 ==========
