@@ -449,7 +449,7 @@ and the fixes below went into the second (r30).
        worst.
      - low
      - Pitch and worst rail distance corrected.
-     - sign-off IR drop (r30)
+     - sign-off IR drop on r30's layout (r31)
    * - E0-4
      - The scan ports had no reason of the chains' own: the register bank's
        two ``hclk`` chains lie about 2.6 mm from the south pins.
