@@ -77,8 +77,11 @@ flow's rule of no overflow before detailed routing, because the
 adjustment holds back 60% of Metal2's tracks and 15% of Metal4's, and no
 edge was out of physical tracks. The router left 0 markers at its first
 pass, and sign-off's DRC found none (r31). The overflow stays an open item
-of E0. No fix was laid out: a wider spine would add tracks there, but it
-moves the macros of the whole layout and needs a layout and sign-off of its
+of E0. No fix was laid out. A wider spine would add tracks there, but the
+wide stack already ends at the core's east edge and the die is 1,789 um2
+under its area limit, so each micron of spine costs 1.6 um of channel
+height, which the channels' own supply (design review, E0-1) does not
+spare. It would also move every macro and need a layout and sign-off of its
 own.
 
 Congestion
