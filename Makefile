@@ -175,7 +175,8 @@ ci: model-test
 	@$(MAKE) --no-print-directory gate-activity gate-activity-b0 gate-activity-d0 gate-activity-selftest \
 	  spare-usage-selftest sram-read-selftest pin-check-selftest place check-floorplan check-floorplan-selftest \
 	  check-stage-selftest equiv signoff-early d0-check-floorplan signoff-early-d0 \
-	  e0-check-floorplan e0-check-floorplan-selftest outline-check-selftest signoff-early-e0
+	  e0-check-floorplan e0-check-floorplan-selftest outline-check-selftest route-overflow-selftest \
+	  lef-compare-selftest signoff-early-e0
 	@echo "ci: all checks passed"
 
 # Stages after placement
@@ -370,6 +371,21 @@ outline-check:
 
 outline-check-selftest:
 	tests/cases/outline_bad/run.sh $(OUTLINE_CHECK)
+
+# The global-route overflow check of the route stage, on written reports
+.PHONY: route-overflow-selftest
+route-overflow-selftest:
+	$(PYTHON) tests/cases/route_overflow/run.py
+
+# The abstract's outline, pins and obstructions against a released one
+# (ABSTRACT_REF, such as E0's LEF of release 1.3)
+.PHONY: e0-abstract-compare lef-compare-selftest
+e0-abstract-compare:
+	@test -n "$(ABSTRACT_REF)" || { echo "e0-abstract-compare: give ABSTRACT_REF=released LEF"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py $(ABSTRACT_REF) $(HANDOFF_DIR)/e0/$(TOP).lef
+
+lef-compare-selftest:
+	tests/cases/lef_compare/run.sh
 
 clock-check:
 	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(CLOCK_CHECK)

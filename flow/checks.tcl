@@ -65,3 +65,58 @@ proc stage_checks {stage} {
   }
   puts "check: $stage constraints, macros, supplies and placement clean"
 }
+
+# Tracks over the adjusted capacity after a global route, as {tracks edges}.
+# The router writes its congestion report only where some gcell edge is over
+# the adjusted capacity: each entry is one edge with its capacity, usage and
+# excess. The report is deleted before each route, so a missing one means a
+# clean route. Where the route printed its final congestion table
+# (router_text), the table's total must equal the report's, so that a report
+# that was not written can't pass for a clean route. An entry without its
+# figures or a missing table stops the flow.
+proc route_overflow {report {router_text ""}} {
+  set tracks 0
+  set edges 0
+  if {[file exists $report]} {
+    set open 0
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        if {$open} {
+          break
+        }
+        set open 1
+      } elseif {[regexp {comment: capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> cap use over]} {
+        if {!$open} {
+          set open 2
+          break
+        }
+        incr tracks $over
+        incr edges
+        set open 0
+      }
+    }
+    close $handle
+    if {$open} {
+      puts "check: FAIL unparsed entry in $report"
+      exit 1
+    }
+  }
+  if {$router_text ne ""} {
+    set table_total ""
+    foreach line [split $router_text "\n"] {
+      if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+        set table_total $total
+      }
+    }
+    if {$table_total eq ""} {
+      puts "check: FAIL the global route printed no congestion table"
+      exit 1
+    }
+    if {$table_total != $tracks} {
+      puts "check: FAIL the congestion table gives $table_total tracks over, the report $tracks"
+      exit 1
+    }
+  }
+  return [list $tracks $edges]
+}

@@ -216,6 +216,46 @@ if {[info exists pin_file]} {
   place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
 }
 
+# A revision may keep cells out of further areas, with no rows in them
+# (keepouts: x1 y1 x2 y2 in die microns). They come after the pins, which the
+# pin placer would otherwise move.
+if {[info exists keepouts]} {
+  foreach {x1 y1 x2 y2} $keepouts {
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+    set bx1 [ord::microns_to_dbu $x1]
+    set by1 [ord::microns_to_dbu $y1]
+    set bx2 [ord::microns_to_dbu $x2]
+    set by2 [ord::microns_to_dbu $y2]
+    set cut 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $by2 || [$box yMax] <= $by1 || [$box xMin] >= $bx2 || [$box xMax] <= $bx1} {
+        continue
+      }
+      set site [$row getSite]
+      set step [$row getSpacing]
+      set name [$row getName]
+      set orient [$row getOrient]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set sites [$row getSiteCount]
+      odb::dbRow_destroy $row
+      # Sites wholly west of the area, and wholly east of it
+      set west [expr {max(0, ($bx1 - $x0) / $step)}]
+      set east_start [expr {max(0, ($bx2 - $x0 + $step - 1) / $step)}]
+      if {$west > 0} {
+        odb::dbRow_create $block ${name}_w $site $x0 $y0 $orient HORIZONTAL $west $step
+      }
+      if {$east_start < $sites} {
+        odb::dbRow_create $block ${name}_e $site [expr {$x0 + $east_start * $step}] $y0 $orient HORIZONTAL \
+          [expr {$sites - $east_start}] $step
+      }
+      incr cut
+    }
+    puts "floorplan: no cells and no rows from ($x1, $y1) to ($x2, $y2) um, $cut rows cut"
+  }
+}
+
 # Swap flip-flops for scan flip-flops before the grid goes in
 scan_swap
 

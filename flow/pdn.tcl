@@ -15,7 +15,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -offset [expr {$tm1_pitch / 4}] -snap_to_grid
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A revision may cap the cut columns of the rail stacks under the straps
+# (rail_via_columns): the full stack is a 6 um bar on Metal2 to Metal5 at
+# every rail, which closes the vertical tracks under the strap.
+set rail_via_options {}
+if {[info exists rail_via_columns]} {
+  lappend rail_via_options -max_columns $rail_via_columns
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_via_options
 
 # SRAM grid: Metal5 straps across the Metal4 supply pins, close enough to hit
 # the short VDD! stretch along the pin edge in either orientation

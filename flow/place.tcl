@@ -39,6 +39,16 @@ if {[info exists strap_max_density]} {
   puts "place: $strips TopMetal1 straps and $strap_margin um each side held to $strap_max_density% cell density"
 }
 
+# A revision may cap the cell density of areas in global placement
+# (place_density_caps: x1 y1 x2 y2 in die microns and the percent), where
+# the cells' own nets would crowd wires that pass through
+if {[info exists place_density_caps]} {
+  foreach {x1 y1 x2 y2 percent} $place_density_caps {
+    lappend strap_blockages [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $percent]
+    puts "place: cell density from ($x1, $y1) to ($x2, $y2) um held to $percent%"
+  }
+}
+
 # Spread the cells, with timing
 puts "place: global placement"
 set place_options {}
@@ -100,6 +110,13 @@ write_db $build_dir/2_place.odb
 write_def $build_dir/2_place.def
 write_verilog $build_dir/2_place.v
 
-# Estimate routability on the saved placement
-global_route -verbose -allow_congestion
+# Estimate routability on the saved placement, with the capacity that global
+# routing will have
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+file delete $build_dir/2_place_congestion.rpt
+tee -variable route_text [list global_route -verbose -allow_congestion -congestion_report_file $build_dir/2_place_congestion.rpt]
+lassign [route_overflow $build_dir/2_place_congestion.rpt $route_text] tracks edges
+puts "place: route estimate $tracks tracks over the adjusted capacity on $edges gcell edges"
 puts "place: done after [elapsed]"

@@ -21,7 +21,10 @@ foreach {layer share} $route_adjustments {
 
 # Route globally
 puts "route: global routing"
-global_route -congestion_report_file $build_dir/4_route_congestion.rpt -verbose
+file delete $build_dir/4_route_congestion.rpt
+tee -variable route_text [list global_route -congestion_report_file $build_dir/4_route_congestion.rpt -verbose]
+lassign [route_overflow $build_dir/4_route_congestion.rpt $route_text] first_tracks first_edges
+puts "route: first global route $first_tracks tracks over the adjusted capacity on $first_edges gcell edges"
 puts "route: global routing done after [elapsed]"
 estimate_parasitics -global_routing
 report_corners route
@@ -35,10 +38,29 @@ repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $hold_margin
 detailed_placement
+file delete $build_dir/4_route_congestion.rpt
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners route
 puts "route: repair done after [elapsed]"
+
+# A revision may stop ahead of detailed routing while the global route has
+# more than route_max_overflow tracks over the adjusted capacity, or
+# placement's route estimate more than place_max_overflow
+if {[info exists route_max_overflow]} {
+  if {![info exists place_max_overflow]} {
+    set place_max_overflow $route_max_overflow
+  }
+  lassign [route_overflow $build_dir/2_place_congestion.rpt] place_tracks place_edges
+  lassign [route_overflow $build_dir/4_route_congestion.rpt] tracks edges
+  puts "route: placement's estimate $place_tracks tracks over the adjusted capacity on $place_edges gcell edges"
+  puts "route: global route $tracks tracks over the adjusted capacity on $edges gcell edges"
+  if {$place_tracks > $place_max_overflow || $tracks > $route_max_overflow} {
+    write_db $build_dir/4_groute.odb
+    puts "route: FAIL, overflow above the limits, database kept as 4_groute.odb"
+    exit 1
+  }
+}
 
 # Repair antennas on the global routes
 puts "route: repairing antennas"
