@@ -479,3 +479,16 @@ and the fixes below went into the second (r30).
      - Their places are given from the layout, and the spare check measures
        each group's distance from its gate.
      - the own spare check and sign-off clock-gating checks (r30)
+   * - E0-8
+     - Found by r30's global route, not by this review. The spine's supply
+       was counted across its whole width, but the wires between the north
+       and middle channels take the shortest way, down the halo beside the
+       wide stack, and the count set no bound there: r30 ended 13 tracks
+       over the adjusted capacity at buffer 1's corner.
+     - medium
+     - Rail stacks of two cut columns under the straps, a strip west of the
+       halo with no rows, and 30% density beside buffer 1 (plan, The
+       north-south corridor). The corridor keeps within its capacity; 2
+       tracks stay over in the east margin.
+     - placement's estimate and the global route of r33, with the route
+       stage's overflow limits

@@ -1662,3 +1662,30 @@ and the unit clock gates' full spare groups placed after the tree (r26).
 The floorplan script takes the macro places, the root gate's place and the
 pin spans from ``flow/config_e0.tcl``, and finds the macros by master and
 instance path; with none of those settings it builds A0's to D0's rows.
+
+The north-south corridor
+------------------------
+
+No signal crosses the wide stack upright, since the SRAMs keep Metal1 to
+Metal4 over them, so every wire between the north and middle channels (the
+capture rows of buffers 0 and 2, the write data to all four buffers and
+their repair buffers, about 275 at the height of buffer 1) runs down the
+spine or round the stack's east end through the die's 15.36 um margin. The
+shortest way for most of them is the 30 um halo along the stack's west
+side, which r30 filled from end to end, 13 tracks over the adjusted
+capacity at buffer 1's corner. Three settings of E0 since r32 give these
+wires room, each with its reason in ``flow/config_e0.tcl``:
+
+* each rail's stack under a TopMetal1 strap has two cut columns in place of
+  fourteen, so that the gcells under a strap keep 16 to 18 of their 18
+  vertical tracks, where they had 7 and 13;
+* a strip 39.6 um wide west of the halo, from the middle channel's mouth to
+  the north channel (x = 790.08 to 829.68 um, y = 1,300.32 to 2,124.36 um),
+  has no rows and no cells, so that the wires' repair buffers stand west of
+  it and the wires spread over 70 um of free tracks;
+* the spine beside buffer 1 west of that strip is held to 30% cell density
+  in global placement.
+
+The strip costs 0.03 mm2 of rows. Two tracks stay over the adjusted
+capacity on two edges of the east margin, at buffer 0's north-east corner,
+the only way round the stack's east end (r32, r33).

@@ -70,6 +70,14 @@ set m5_pitch         52.92
 set m5_first_rail    7
 set tm1_width        6.0
 set tm1_pitch        100.8
+# Two cut columns in each rail's stack under the TopMetal1 straps, in place
+# of 14. The full stack is a 6 um bar on Metal2 to Metal5 at every rail,
+# which left the gcells under a strap 7 and 13 of their 18 vertical tracks
+# (r30: the VDD strap at x = 824 to 830 um lies on the west side of the
+# routing corridor beside the wide stack). With two cuts they keep 16 to 18
+# (r32). Each stack carries one rail's share of about 105 um of cells, some
+# microamperes, and E0's drop was 0.05% of the 3% limit.
+set rail_via_columns 2
 # The chip's TopMetal2 straps feed the TopMetal1 straps only where they cross,
 # so the drop budget assumes this pitch of theirs
 set tm2_pitch        150.0
@@ -98,6 +106,23 @@ set strap_max_density 10
 set strap_margin     2
 # Global placement judges timing under ideal clocks, so its repairs are not kept
 set place_keep_resize 0
+# Every wire between the north and middle channels runs through the spine or
+# round the wide stack's east end, and the shortest way is the cell-free
+# corridor (the halo, x = 830 to 860 um) along the stack's west side. In r30
+# the corridor was full from end to end: the repair buffers of those wires
+# stood in the spine's east strip beside it and drew them into it, and the
+# strip's own cells, with the weight unit's delay lines, took the tracks to
+# which the wires could have moved. A strip 40 um wide west of the corridor,
+# from the middle channel's mouth to the north channel, therefore holds no
+# cells and has no rows, like a wider halo; with it the buffers stand west of
+# it and the wires spread over 70 um of free tracks (r32).
+#   x1 y1 x2 y2 in die coordinates (um)
+set keepouts {790.08 1300.32 829.68 2124.36}
+# The spine beside first-pass buffer 1, west of that strip, at 30% cell
+# density in global placement, about half of what it held, so that the nets
+# of its cells leave room at the corridor's south end (r32).
+#   x1 y1 x2 y2 in die coordinates (um), highest cell density in percent
+set place_density_caps {720.0 1300.0 790.0 1760.0 30}
 
 # Clock tree (insertion and skew over every register and SRAM clock pin at the slow corner)
 set cts_cluster_size 8
@@ -117,6 +142,17 @@ set eco_hold_target  0.08
 
 # Routing
 set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Detailed routing starts only with the global route at most this many tracks
+# over the adjusted capacity, and placement's route estimate at most
+# place_max_overflow. The rail stacks, the free strip and the density cap
+# took r30's 13 tracks on 10 edges to 2 tracks on 2 edges, with placement's
+# estimate clean and the corridor within its capacity (r32). The two edges
+# lie in the die's 15 um east margin beside first-pass buffer 0's north-east
+# corner, the only way round the wide stack's east end, which the wires of
+# the channels' east halves fill. The limits hold that residual, which the
+# README lists, and stop any layout beyond it.
+set route_max_overflow 2
+set place_max_overflow 0
 set antenna_margin   10
 
 # Finishing
