@@ -76,7 +76,8 @@ set tm1_pitch        100.8
 # (r30: the VDD strap at x = 824 to 830 um lies on the west side of the
 # routing corridor beside the wide stack). With two cuts they keep 16 to 18
 # (r32). Each stack carries one rail's share of about 105 um of cells, some
-# microamperes, and E0's drop was 0.05% of the 3% limit.
+# microamperes; E0's drop was 0.05% of the 3% limit with 14 cuts, and is
+# 0.22% with two (r33).
 set rail_via_columns 2
 # The chip's TopMetal2 straps feed the TopMetal1 straps only where they cross,
 # so the drop budget assumes this pitch of theirs
