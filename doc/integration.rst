@@ -679,8 +679,10 @@ as tall as wide). Its ports, register map, port budgets in nanoseconds and
 behaviour at every port are B0's and C0's, latency 52 clocks included, and
 it has the same three modes. Its wires, parasitics and timing models are its
 own, so take every view from ``build/handoff/e0``. The figures below come
-from the E0 layout of run r30, which the release run r31 rebuilt with the
-same DEF and signed off.
+from the E0 layout of run r33, which the release run r34 rebuilt with the
+same DEF and signed off. Its outline, pins and obstructions equal those of
+release 1.3's E0 (r31); only its wiring inside, and so its timing models,
+parasitics and pins' antenna figures, differ.
 
 .. list-table::
    :header-rows: 1
@@ -693,13 +695,13 @@ same DEF and signed off.
      - 1,659.84 x 2,649.78 um
    * - Placed standard cells, fill excluded
      - 40,355
-     - 40,281
+     - 40,336
    * - Full-load power at the typical corner, sign-off's workload
      - 69.9 mW
-     - 70.5 mW
+     - 70.8 mW
    * - Worst static drop with the supply fed at the TopMetal2 crossings
      - 0.056%
-     - 0.052%
+     - 0.22%
 
 The SRAMs stand in two stacks: six 1024x64 macros along the east side and
 four 1024x32 macros in the lower part of the west side, with the logic in a
@@ -789,8 +791,9 @@ crossings with the TopMetal1 straps. E0 keeps that assumption: the portrait
 outline has fewer straps (31 against C0's 49 full-height ones) but each is 1.57 times as
 tall, so the feed points per strap grow and their total (542) stays near
 C0's (567). No rail inside the outline lies more than 52.4 um from a strap
-of its net. Sign-off of E0 found a worst static drop of 0.052% (0.63 mV) with
-the supply fed only there (r31).
+of its net. Sign-off of E0 found a worst static drop of 0.22% (2.59 mV) with
+the supply fed only there (r34); each rail meets a strap through a stack of
+two cuts a layer, which leaves the tracks under the strap to the wires.
 
 Clocks of E0
 ------------
@@ -804,35 +807,35 @@ Clocks of E0
      - ``hclk`` min (ns)
      - ``hclk`` max (ns)
    * - ``erft_hdr_slow_1p08V_125C.lib``
-     - 1.373
+     - 1.394
      - 1.763
-     - 0.599
-     - 0.628
+     - 0.564
+     - 0.604
    * - ``erft_hdr_typ_1p20V_25C.lib``
-     - 0.880
-     - 1.131
-     - 0.385
-     - 0.409
+     - 0.888
+     - 1.119
+     - 0.358
+     - 0.389
    * - ``erft_hdr_fast_1p32V_m40C.lib``
-     - 0.598
-     - 0.764
-     - 0.265
-     - 0.281
+     - 0.597
+     - 0.750
+     - 0.245
+     - 0.267
 
-``clk`` arrives about 0.28 ns earlier than in C0 at the slow corner, since
-its pin lies nearer the root gate, and ``hclk`` about 0.08 ns later, so
-balance your trees to E0's own models. The clock-to-output ranges are 2.179
-to 4.570 ns on ``clk`` and 1.216 to 3.514 ns on ``hclk`` at the slow
-corner, and 0.942 to 1.897 ns and 0.520 to 1.462 ns at the fast corner.
+``clk`` arrives about 0.27 ns earlier than in C0 at the slow corner, since
+its pin lies nearer the root gate, and ``hclk`` about 0.05 ns later, so
+balance your trees to E0's own models. The clock-to-output ranges are 2.189
+to 4.170 ns on ``clk`` and 1.155 to 3.139 ns on ``hclk`` at the slow
+corner, and 0.935 to 1.728 ns and 0.490 to 1.301 ns at the fast corner.
 The stand-alone ``func`` SDC read back alone at each corner gives setup
-+1.0302 ns at the slow corner and hold +0.0844 ns at the fast corner.
++1.0679 ns at the slow corner and hold +0.0808 ns at the fast corner.
 
 Power of E0
 -----------
 
 E0 starts from C0's netlist and runs C0's clock, so its power differs only
-by its wires (2.43 m against 2.19 m in sign-off's extraction), its clock
-tree and its repair cells. Full-load power at the typical corner is 70.5 mW
+by its wires (2.51 m against 2.19 m in sign-off's extraction), its clock
+tree and its repair cells. Full-load power at the typical corner is 70.8 mW
 against 69.9 mW for C0. The idle share, 64 clocks after the last pixel
-slot, is 6.29% of full load (2.707 of 43.026 mW of standard-cell power),
+slot, is 5.93% of full load (2.570 of 43.345 mW of standard-cell power),
 against 6.13% for C0.

@@ -315,6 +315,36 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - 703,084 (A0, B0), 700,039 (C0), 737,891 (D0), 699,368 (E0)
      - ``r31_release_1_3.rst``
+   * - r32
+     - E0's overflow: diagnosis, 18 trials to global route (flow figures)
+     - flow +1.02 to +1.24 (+0.27 for one)
+     - 0.00
+     - -
+     - r30's settings 13 tracks on 10 edges; chosen 2 on 2, placement's
+       estimate 0
+     - -
+     - -
+     - ``r32_e0_overflow.rst``
+   * - r33
+     - E0 with room for its wires: layout, own checks, hand-off views, a
+       sign-off run without ``--record``
+     - +1.070
+     - 0.00
+     - +0.062
+     - 2 tracks over the adjusted capacity on 2 edges of the east margin
+     - 0
+     - 699,486
+     - ``r33_e0_layout.rst``
+   * - r34
+     - release 1.4: make signoff of A0 to E0 from a clean clone, own
+       checks, release runs, hand-off views; extra DRC rules on E0
+     - +1.023 (A0, B0), +0.956 (C0), +1.177 (D0 at 8.0 ns), +1.070 (E0)
+     - 0.00
+     - +0.125 (A0, B0), +0.060 (C0), +0.062 (D0), +0.062 (E0)
+     - 2 (E0)
+     - 0
+     - 703,084 (A0, B0), 700,039 (C0), 737,891 (D0), 699,486 (E0)
+     - ``r34_release_1_4.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.

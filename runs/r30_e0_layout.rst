@@ -87,9 +87,9 @@ own.
 Congestion
 ==========
 
-``doc/figures/erft_hdr_e0_congestion.png`` is the congestion estimate of
-r30's placed cells, and ``doc/figures/erft_hdr_e0_routed.png`` its routed
-layout. C0's hottest area (``erft_hdr_c0_congestion.png``) is the west half
+``doc/figures/erft_hdr_e0_r30_congestion.png`` is the congestion estimate
+of r30's placed cells (``erft_hdr_e0_congestion.png`` and
+``erft_hdr_e0_routed.png`` show r33's layout since). C0's hottest area (``erft_hdr_c0_congestion.png``) is the west half
 of its north channel, where the first-pass buffers' read buses meet the
 running sums. E0's is the east half of the middle channel and the strap
 column at x = 780 to 830 um in the spine: the middle channel carries the

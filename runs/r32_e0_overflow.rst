@@ -178,10 +178,16 @@ repairs at global route.
      - 174 on 97
      - 256 on 135
      - +0.274 ns
+   * - v14
+     - v12, 30% in the east ends of the middle and north channels
+     - 0
+     - not reached: the tree stage stopped on ``clk`` skew of 0.733 ns
+       against its 0.6 ns limit
+     - -
    * - v14b
      - v12, 30% in the middle channel's east end (x = 1,544 to 1,644)
      - 0
-     - 2 on 2, corridor and buffer 0's corner
+     - 2 on 2, at both ends of the corridor
      - +1.019 ns
    * - v16
      - v1, no cells and no rows in x = 790.08 to 829.68, y = 1,300.32 to

@@ -97,17 +97,17 @@ erft_hdr_e0,bench_idle_end_ns,462695
 erft_hdr_e0,bench_idle_start_ns,443828
 erft_hdr_e0,bench_latency_clocks,52
 erft_hdr_e0,bench_pixels_per_clock,0.98918
-erft_hdr_e0,cell_area_um2,699368
+erft_hdr_e0,cell_area_um2,699486
 erft_hdr_e0,core_area_um2,4.26755e+06
 erft_hdr_e0,die_area_um2,4.39821e+06
 erft_hdr_e0,die_aspect,1.59641
-erft_hdr_e0,excepted_endpoints,3048
+erft_hdr_e0,excepted_endpoints,3046
 erft_hdr_e0,exceptions,22
-erft_hdr_e0,hold_slack_ns,0.060432
+erft_hdr_e0,hold_slack_ns,0.062468
 erft_hdr_e0,max_delays_ns,34
 erft_hdr_e0,period_ns,9.433
-erft_hdr_e0,power_mw,70.4864
-erft_hdr_e0,setup_slack_ns,1.0319
+erft_hdr_e0,power_mw,70.8157
+erft_hdr_e0,setup_slack_ns,1.06984
 erft_hdr_e0,synth_cells,32093
-erft_hdr_e0,timed_endpoints,42157
-erft_hdr_e0,wire_length_um,2.43199e+06
+erft_hdr_e0,timed_endpoints,42151
+erft_hdr_e0,wire_length_um,2.50512e+06
