@@ -360,8 +360,9 @@ reset-xcheck:
 reset-xcheck-selftest:
 	tests/cases/xcheck_bad/run.sh $(XCHECK)
 
+# A0's spares: at least 2% of the cell area and a small set in every square of logic
 spare-check:
-	$(SPARE_CHECK) --def $(OWN_DEF)
+	$(SPARE_CHECK) --def $(OWN_DEF) --min-share 2.0
 
 spare-check-selftest:
 	tests/cases/spare_bad/run.sh $(SPARE_CHECK)
