@@ -221,12 +221,18 @@ Review of revision B0
      - The clear is ``accept_q``, an accepted frame start.
      - ``test=framing`` in the B0 bench
    * - B0-5
-     - A bit cleared at the next frame start can be read for only about
-       25 us at the shortest vertical blanking, so a monitor that polls at a
-       fixed phase can miss a frame's clamps.
-     - moderate
+     - A bit cleared at the next frame start can be read, with the whole
+       frame's result, only from ``out_eof`` to the next accepted ``in_sof``:
+       12 ``clk`` cycles (about 0.11 us) at the shortest vertical blanking.
+       A monitor that polls then misses a frame's clamps, or reads those of
+       a frame still running.
+     - serious
      - None in B0, since the requirement asks for a clear at frame start. The
-       interface description states the read window.
+       interface description states the read window, which grows by one
+       cycle for each further clock of vertical blanking: a 1280x960 stream
+       at 60 frames/s leaves about 4.9 ms. A monitor reads the bit only in a
+       stream whose vertical blanking exceeds the shortest by its polling
+       interval.
      - interface description, Revision B0
    * - B0-6
      - The spare groups planned beside the coefficient and second-pass clock

@@ -205,7 +205,9 @@ writes.
      - RW1S
      - 0
      - write 1 to send the configuration to the core; reads 1 until the core
-       has staged it
+       has staged it. A commit sends the registers as they stand at the end
+       of its write, that write's ``ENABLE`` included, or, behind an earlier
+       transfer, as they stand when its own transfer starts
    * - 0x004
      - ``STATUS``
      - 0 ``LINE_ERR``
@@ -292,6 +294,10 @@ writes.
      - see below
      - noise level at ``L = 256 n``
 
+A bit of ``STATUS`` 3:0 is set at most 12 ``hclk`` + 20 ``clk`` cycles after
+the clock in which the input that causes its event is sampled, a merged event
+and a metastable synchronizer stage included.
+
 The noise table resets to 2, 8, 11, 14, 16, 18, 20, 21, 23, 24, 25, 27, 28,
 29, 30 and 31, a sensor with a read noise of 2 and a gain of 4.
 
@@ -314,7 +320,7 @@ transfers get a zero-wait OKAY response.
   outside the map, a size above word, or an address that is not aligned to
   its size. Such a write changes nothing.
 * A write to a read-only bit is ignored with OKAY.
-* ``ahb_hrdata`` is valid in the data phase of a read and 0 otherwise.
+* ``ahb_hrdata`` is valid in the data phase of an OKAY read and 0 otherwise.
 
 Orders where requests meet
 ==========================
@@ -336,13 +342,14 @@ Orders where requests meet
        that kind arrives
      - the bit stays set; the event wins
    * - A commit written while an earlier one is still pending
-     - both are served; the second copies the registers when its transfer
-       starts, so it carries the later writes
+     - both are served in order, and the second carries the writes made
+       before its transfer starts (``COMMIT`` in the register map)
    * - A commit staged in the core against a frame start
      - a set staged before the frame start is taken applies to that frame,
        otherwise to the next. Because ``hclk`` and ``clk`` are asynchronous,
-       a commit whose ``COMMIT`` bit clears within about 4 ``clk`` cycles of
-       ``in_sof`` may apply to either frame, and the order is free
+       the set applies to that frame if ``COMMIT`` clears before ``in_sof``,
+       to the next frame if it clears 4 ``hclk`` + 1 ``clk`` cycles or more
+       after ``in_sof``, and to either in between
    * - A commit, then ``hresetn`` before ``COMMIT`` reads 0
      - if the core's synchronizer has already taken the request (about one
        ``clk`` period after it rose), the set is staged and applies at the
@@ -356,16 +363,19 @@ Orders where requests meet
        it rises
      - dropped, as every pixel is until the next accepted ``in_sof``
    * - An ``in_sof`` in the first cycles after ``rst_n`` rises
-     - the frame is dropped with ``DROP_ERR`` if the core has not yet staged
-       its configuration (about 10 ``hclk`` cycles after both resets are
-       high), otherwise accepted
+     - in the first 5 ``clk`` cycles the frame is dropped, with or without
+       ``DROP_ERR``. Later it is dropped with ``DROP_ERR`` until the core has
+       staged its configuration, at most 3 ``hclk`` + 6 ``clk`` cycles after
+       both resets are high, and accepted from then on
    * - A frame start during a flush
-     - the frame is dropped whole with ``DROP_ERR``
+     - the frame is dropped whole, with ``DROP_ERR`` unless the ``ENABLE``
+       that the next frame start would apply is 0
    * - A missing ``in_eof``
      - the frame ends at line ``FRAME_LINES`` with ``EOF_ERR``, then flushes
    * - An ``in_sof`` inside an open frame
      - the open frame ends with its previous line and ``SOF_ERR``, then
-       flushes; the new frame is dropped with ``DROP_ERR``
+       flushes; the new frame is dropped, with ``DROP_ERR`` unless the
+       ``ENABLE`` that the next frame start would apply is 0
    * - Two events of one kind while one is in flight to the register bank
      - merged into one; the bit is set once
 
@@ -385,7 +395,9 @@ the reset itself.
 ``hresetn`` alone returns every register to its reset value and clears
 ``STATUS``. The core keeps running the frame and the configuration it has.
 An event in flight when ``hresetn`` is asserted may or may not set its bit
-after the reset, because it did happen; a reset never creates an event.
+after the reset, because it did happen; a reset never creates an event. An
+event that arrives while ``hresetn`` is low sets its bit after ``hresetn``
+rises, unless ``rst_n`` clears it first.
 
 Revision B0
 ===========
@@ -401,11 +413,14 @@ frame and beyond its first and last columns never set the bit. An accepted
 it is.
 
 The bit is judged in the core and reaches the register bank through a
-two-stage synchronizer. A frame's last coefficient is computed during its
-flush lines, before the frame's last output pixel, so a read after
-``out_eof`` and before the next accepted ``in_sof`` returns the whole
-frame's result. Between frames at the shortest vertical blanking that window
-is about 25 us.
+two-stage synchronizer. A clamp sets the bit before the first output pixel
+whose second window holds the clamped coefficient leaves, and an accepted
+``in_sof`` clears it within 3 ``clk`` cycles. A frame's last coefficient is
+computed during its flush lines, before the frame's last output pixel, so a
+read after ``out_eof`` and before the next accepted ``in_sof`` returns the
+whole frame's result. At the shortest vertical blanking that window is 12
+``clk`` cycles (about 0.11 us at 106 MHz), and each further clock of vertical
+blanking adds one.
 
 .. list-table::
    :header-rows: 1
@@ -416,14 +431,14 @@ is about 25 us.
      - the bit is set; the set wins. It cannot happen, because a frame's
        last coefficient is computed at least two line periods before the
        next frame can be accepted
-   * - A read whose data phase ends less than about 2 ``hclk`` + 1 ``clk``
-       cycles after a set or a clear
+   * - A read whose data phase ends less than 4 ``hclk`` cycles after a set
+       or a clear
      - returns either value
    * - A write to ``STATUS`` with bit 8 set
      - bit 8 is read-only and keeps its value; bits 3:0 behave as in A0
    * - ``rst_n`` alone with the bit set
-     - the bit clears, and reads return 0 from about 3 ``hclk`` cycles
-       after ``rst_n`` falls. Bits 3:0 are untouched
+     - the bit clears, and reads return 0 from 4 ``hclk`` cycles after
+       ``rst_n`` falls. Bits 3:0 are untouched
    * - ``hresetn`` alone with the bit set
      - the synchronizer clears. A read whose address phase is in the first
        ``hclk`` cycle after ``hresetn`` rises returns 0, and later reads

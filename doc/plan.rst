@@ -38,27 +38,29 @@ Rates and latency
    * - Latency
      - 52 clocks after four input line periods, for every pixel
 
-The latency is exact. Let ``T(x, y)`` be the clock in which pixel ``x`` of
-line ``y`` is sampled at the input ports. Its merged pixel is presented at the
-output ports in clock ``T(x+4, y+4) + 48``. Columns past 1,279 count on from
-the line's last pixel (``T(1279+k, y) = T(1279, y) + k``), and lines past the
-frame's last are the flush lines described below. With a constant line period
-``P`` the latency is therefore ``4P + 52`` clocks. Four line periods and four
-clocks are inherent, because each of the two 5x5 windows is centred two lines
-and two columns back. The remaining 48 clocks are pipeline stages.
+The latency is exact within the limit of the measured line period (see Flush).
+Let ``T(x, y)`` be the clock in which pixel ``x`` of line ``y`` is sampled at
+the input ports. Its merged pixel is presented at the output ports in clock
+``T(x+4, y+4) + 48``. Columns past 1,279 count on from the line's last pixel
+(``T(1279+k, y) = T(1279, y) + k``), and lines past the frame's last are the
+flush lines described below. With a constant line period ``P`` the latency is
+therefore ``4P + 52`` clocks. Four line periods and four clocks are inherent,
+because each of the two 5x5 windows is centred two lines and two columns back.
+The remaining 48 clocks are pipeline stages.
 
 Pixel stream
 ============
 
 Each valid clock brings a 12-bit long exposure ``L`` and a 12-bit short
 exposure ``S``, with the markers ``in_sof`` (first pixel of a frame),
-``in_eol`` (last pixel of every line) and ``in_eof`` (last pixel of the frame).
-Neither side has back-pressure.
+``in_eol`` (last pixel of every line) and ``in_eof`` (last pixel of the
+frame). Neither side has back-pressure. The markers count only in clocks with
+``in_valid`` high.
 
 Lines
 -----
 
-A line starts with the first valid pixel that arrives at least 16 clocks after
+A line starts with the first valid pixel that arrives at least 17 clocks after
 the previous line's last pixel, and it lasts exactly 1,280 clocks. The block
 counts columns itself, so a line always has 1,280 pixels. The following are
 line errors. Each sets status bit ``LINE_ERR`` and changes nothing else.
@@ -83,35 +85,40 @@ idle, enabled and configured. It ends at the first of these events.
   ``EOF_ERR`` is set.
 * An ``in_sof`` on the first pixel of a line inside the frame. The previous
   line is the frame's last, ``SOF_ERR`` is set, and the new frame is dropped
-  with ``DROP_ERR``, because the block is not idle.
+  as below, because the block is not idle.
 
 Pixels that arrive outside a frame are dropped without an error, and line
 errors are counted only inside a frame. A frame whose ``in_sof`` arrives while
 the block is not idle (during the flush) is dropped whole and sets
-``DROP_ERR``. While ``ENABLE`` is 0 a frame start is ignored without an error.
-A ``FRAME_LINES`` of 0 counts as 2,048. So is a frame that starts before the
-core holds a configuration (after a core reset, see below). One lost marker
-therefore costs at most one frame.
+``DROP_ERR``. So is a frame that starts before the core holds a configuration
+(after a core reset, see below). While the ``ENABLE`` that the next frame
+start would apply is 0, a frame start is ignored without ``DROP_ERR``, during
+a flush too. An ``in_sof`` inside an open frame still ends that frame with
+``SOF_ERR``. One lost marker therefore costs at most one frame. A
+``FRAME_LINES`` of 0 counts as 2,048.
 
 Flush
 -----
 
 After a frame's last line, frame control runs four flush lines. When an
-``in_sof`` ends the frame, the first flush line starts with that ``in_sof``
-or one line period after the last line's start, whichever comes later, so
-with irregular line timing the last four rows of such a frame may leave late. They move the
-last four rows out of the two windows with the same latency as the others.
-Each flush line lasts 1,280 clocks and starts one line period after the
-previous line's start. The line period is measured on the frame, as the
+``in_sof`` ends the frame, the first flush line starts with that ``in_sof`` or
+one line period after the last line's start, whichever comes later, so with
+irregular line timing the last four rows of such a frame may leave late. They
+move the last four rows out of the two windows with the same latency as the
+others. Each flush line lasts 1,280 clocks and starts one line period after
+the previous line's start. The line period is measured on the frame, as the
 clocks from the first pixel of the second-to-last line to the first pixel of
-the last line. A frame of one line uses 1,296. The block is idle again 64
-clocks after the last flush line ends, so the shortest vertical blanking is
-four line periods plus 64 clocks. A 1280x960 frame then needs 964 line
-periods, well within the 1,363 of a 60 frames/s stream.
+the last line. The period counts up to 65,535 clocks. A longer one is taken as
+65,535, so the frame's last four rows leave early. A frame of one line uses
+1,296. The block is idle again 64 clocks after the last flush line ends, so
+the shortest vertical blanking is four line periods plus 64 clocks. A 1280x960
+frame then needs 964 line periods, well within the 1,363 of a 60 frames/s
+stream.
 
 The flush timer and the line-period counter run on the ungated clock, and the
 timer opens the root clock gate before each flush line. Vertical blanking of
-any length and horizontal blanking above 64 clocks therefore keep the latency.
+any length and horizontal blanking above 64 clocks therefore keep the latency,
+within the limit of the measured period.
 
 Arithmetic
 ==========
