@@ -559,7 +559,8 @@ until stitching. ``scan_en`` gets a buffer tree.
 Spare cells and B0
 ==================
 
-Spare cells take 2% of the standard-cell area in two tiers.
+Spare cells take 2% of the standard-cell area in two tiers, and the spare
+check fails below 2%.
 
 * A small set (NAND2, NOR2, inverter and a tie cell, about 27 um2) in every
   100 um square that holds logic, about 1% in total.
