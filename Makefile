@@ -173,7 +173,7 @@ model-test:
 ci: model-test
 	@$(MAKE) --no-print-directory -j 3 signoff-function signoff-function-b0 signoff-function-d0
 	@$(MAKE) --no-print-directory gate-activity gate-activity-b0 gate-activity-d0 gate-activity-selftest \
-	  spare-usage-selftest sram-read-selftest pin-check-selftest place check-floorplan check-floorplan-selftest \
+	  spare-usage-selftest spare-check-selftest sram-read-selftest pin-check-selftest place check-floorplan check-floorplan-selftest \
 	  check-stage-selftest equiv signoff-early d0-check-floorplan signoff-early-d0 \
 	  e0-check-floorplan e0-check-floorplan-selftest outline-check-selftest route-overflow-selftest \
 	  lef-compare-selftest signoff-early-e0
