@@ -345,6 +345,16 @@ uncertainty; hold is at the fast corner once a clock tree exists.
      - 0
      - 703,084 (A0, B0), 700,039 (C0), 737,891 (D0), 699,486 (E0)
      - ``r34_release_1_4.rst``
+   * - r35
+     - release 1.5: A0's spare share enforced; make signoff of A0 to E0
+       from a clean clone, own checks, release runs, hand-off views
+     - +1.023 (A0, B0), +0.956 (C0), +1.177 (D0 at 8.0 ns), +1.070 (E0)
+     - 0.00
+     - +0.125 (A0, B0), +0.060 (C0), +0.062 (D0), +0.062 (E0)
+     - 2 (E0)
+     - 0
+     - 703,084 (A0, B0), 700,039 (C0), 737,891 (D0), 699,486 (E0)
+     - ``r35_spare_share.rst``
 
 From r05 on, slack is sign-off's own figure on its extracted parasitics;
 before that it is the flow's.
