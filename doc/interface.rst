@@ -363,10 +363,11 @@ Orders where requests meet
        it rises
      - dropped, as every pixel is until the next accepted ``in_sof``
    * - An ``in_sof`` in the first cycles after ``rst_n`` rises
-     - in the first 5 ``clk`` cycles the frame is dropped, with or without
-       ``DROP_ERR``. Later it is dropped with ``DROP_ERR`` until the core has
-       staged its configuration, at most 3 ``hclk`` + 6 ``clk`` cycles after
-       both resets are high, and accepted from then on
+     - at the first 4 rising ``clk`` edges after ``rst_n`` rises the frame
+       is dropped, with or without ``DROP_ERR``. Later it is dropped with
+       ``DROP_ERR`` until the core has staged its configuration, at most
+       3 ``hclk`` + 6 ``clk`` cycles after both resets are high, and
+       accepted from then on
    * - A frame start during a flush
      - the frame is dropped whole, with ``DROP_ERR`` unless the ``ENABLE``
        that the next frame start would apply is 0
